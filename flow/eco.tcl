@@ -10,18 +10,36 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # incremental router made no move in seven minutes (r10). Cells that the repair adds or resizes are legalized with
 # every other cell locked, their nets lose their wires, and the router takes only those up again.
 
-# The shift mode's hold is repaired in a second session on the result, since the SDC measures the port budgets
-# for one mode in a session.
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+# steps
+# Each step is a session of its own (ECO_STEP). Extraction never shares a session with the detailed router: after
+# extract_parasitics the router read the routed database with 1.9 million violations after a third of its first
+# iteration, against 12,435 without it (r22). The shift mode's hold is repaired after the functional repair, since
+# the SDC measures the port budgets for one mode in a session.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
+set report $report_dir/eco.rpt
+if {$step eq "all"} {
+  file delete -force $report
+  foreach {step mode input output} {
+    extract func  7_route.odb      7_2_eco_func_before
+    repair  func  7_route.odb      7_2_eco_func.odb
+    extract shift 7_2_eco_func.odb 7_2_eco_shift_before
+    repair  shift 7_2_eco_func.odb 7_2_eco.odb
+    extract func  7_2_eco.odb      7_2_eco_after
+    report  shift 7_2_eco.odb      7_2_eco_after
+  } {
+    exec env ECO_STEP=$step ECO_MODE=$mode ECO_INPUT=$input ECO_OUTPUT=$output \
+      openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+  }
+  file delete $build_dir/7_2_eco_func.odb
+  exit
+}
+set mode $::env(ECO_MODE)
+set output $::env(ECO_OUTPUT)
 
 set corners {slow fast}
 source [file dirname [info script]]/corners.tcl
 
-if {$mode eq "func"} {
-  read_db $build_dir/7_route.odb
-} else {
-  read_db $build_dir/7_2_eco_func.odb
-}
+read_db $build_dir/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -29,20 +47,6 @@ source $platform_dir/set_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
-# The kit's extraction rules have one corner, so one extraction serves both.
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  upvar rcx_rules rcx_rules build_dir build_dir
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
-}
-extract 7_2_eco_${mode}_before
-
-set report $report_dir/eco_$mode.rpt
-file delete -force $report
 proc figures {label} {
   upvar report report
   set handle [open $report a]
@@ -50,25 +54,43 @@ proc figures {label} {
     setup tns [format %.1f [sta::total_negative_slack -max]] ps, hold buffers [llength [get_cells -quiet hold*]]"
   close $handle
 }
-figures before
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
-  > $report_dir/eco_${mode}_setup_before.rpt
-report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
-  > $report_dir/eco_${mode}_hold_before.rpt
+proc paths {name} {
+  upvar report_dir report_dir
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $report_dir/${name}_setup.rpt
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} > $report_dir/${name}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${name}_electrical.rpt
+}
 
+# extraction, or a report from its parasitics
+# The kit's extraction rules have one corner, so one extraction serves both.
+if {$step eq "extract" || $step eq "report"} {
+  if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/$output.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$output.spef
+  }
+  set label [expr {$output eq "7_2_eco_after" ? "after" : "before"}]
+  figures "$mode $label"
+  paths eco_${mode}_$label
+  exit
+}
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_2_eco_${mode}_before.spef
+}
 set block [ord::get_db_block]
 
 # cells before the repair
-# The router follows the netlist from here on, so that its incremental run takes up every net that the repair
-# changes, with the capacities of the global route stage. On the r16 database this incremental route had not
-# ended after 33 minutes without them, nor after 20 with them (4 threads).
+# The global router follows the netlist from here on, so that its incremental run gives guides to every net whose
+# pins the repair changes. It runs without capacities: with them, the guides loaded from the routed database
+# overflow near the repaired cells, and the router then reroutes every net through the overflow; on the r16
+# database that had not ended after 33 minutes (r22). The detailed router keeps every net that still has its wires
+# and routes only the others in its first iterations.
 remove_fillers
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M6 0.10
-set_global_routing_layer_adjustment M7 0.05
-global_route -start_incremental
+global_route -start_incremental -infinite_cap -allow_congestion
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -99,7 +121,7 @@ repair_timing -hold -hold_margin 5
 unset_dont_use $fast_buffers
 set_dont_use $dont_use
 
-figures "repaired, before routing"
+figures "$mode repaired, before routing"
 
 # changed cells
 set changed {}
@@ -113,7 +135,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 set handle [open $report a]
-puts $handle "cells added or resized [llength $changed]"
+puts $handle "$mode cells added or resized [llength $changed]"
 close $handle
 
 if {[llength $changed]} {
@@ -149,11 +171,29 @@ if {[llength $changed]} {
   }
   puts "eco: [dict size $touched] nets to route again"
   set handle [open $report a]
-  puts $handle "nets routed again [dict size $touched]"
+  puts $handle "$mode nets routed again [dict size $touched]"
   close $handle
-  global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
+  global_route -end_incremental -infinite_cap -allow_congestion \
+    -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
+
+  # Nets that keep their wires lose their guides, since the track assignment would otherwise lay out every net
+  # of the design again (431,404 vertical wires against 31,362 on the r16 database, r22).
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
   file delete -force $report_dir/eco_${mode}_drc.rpt
   detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -verbose 1
+  set violations 0
+  if {[file exists $report_dir/eco_${mode}_drc.rpt]} {
+    set handle [open $report_dir/eco_${mode}_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  set handle [open $report a]
+  puts $handle "$mode router violations $violations"
+  close $handle
 }
 
 # fill and supplies
@@ -163,16 +203,4 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-extract 7_2_eco_${mode}_after
-figures after
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $report_dir/eco_${mode}_setup.rpt
-report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} > $report_dir/eco_${mode}_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_${mode}_electrical.rpt
-
-if {$mode eq "func"} {
-  write_db $build_dir/7_2_eco_func.odb
-  exec env ECO_MODE=shift openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
-} else {
-  write_db $build_dir/7_2_eco.odb
-  file delete $build_dir/7_2_eco_func.odb
-}
+write_db $build_dir/$output

@@ -21,9 +21,12 @@ set tech [ord::get_db_tech]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # detailed route
-file delete -force $report_dir/route_drc.rpt
+# Every iteration from the second on writes its violations (route_drc.rpt-N.rpt), so that a route that is stopped
+# still shows where they lie.
+file delete -force {*}[glob -nocomplain $report_dir/route_drc.rpt*]
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 # antennas
