@@ -91,9 +91,30 @@ set block [ord::get_db_block]
 # and routes only the others in its first iterations.
 remove_fillers
 global_route -start_incremental -infinite_cap -allow_congestion
+
+# A cell whose flavour alone changes keeps its footprint and pins, so it neither moves nor loses wires. A net is
+# routed again when its pins change (buffers, clones, pin swaps) or one of its cells moves or changes footprint.
+proc footprint {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set box [$mterm getBBox]
+    lappend shape [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shape
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # repair
@@ -123,22 +144,29 @@ set_dont_use $dont_use
 
 figures "$mode repaired, before routing"
 
-# changed cells
+# changed cells and nets
 set changed {}
 set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [footprint [$inst getMaster]] [$inst getLocation]]} {
     lappend changed $inst
     dict set changed_names $name 1
   }
 }
-puts "eco: [llength $changed] cells added or resized"
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+puts "eco: [llength $changed] cells added or changed in footprint"
 set handle [open $report a]
-puts $handle "$mode cells added or resized [llength $changed]"
+puts $handle "$mode cells added or changed in footprint [llength $changed]"
 close $handle
 
-if {[llength $changed]} {
+if {[llength $changed] || [dict size $touched]} {
   # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
   set locked {}
   foreach inst [$block getInsts] {
@@ -154,7 +182,6 @@ if {[llength $changed]} {
   check_placement -verbose
 
   # wires of the touched nets
-  set touched {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -27,7 +27,8 @@ r16  6de511d  GDS, sign-off            -114     -14,990  -47.0     0          31
 r17  6de511d  detailed route, running  --       --       --        0          1,291    --
 r18  55873e0  detailed route, stopped  +0.2     0        -8.9      0          12,642   --
 r19  (probe)  global route, r16 copy   -93.3    --       --        0          --       --
-r20  97186ab  detailed route, running  +0.2     0        -20.2     0          4,263    --
+r20  97186ab  detailed route, stopped  +0.2     0        -20.2     0          4,263    --
+r22  97186ab  detailed route, stopped  --       --       --        0          3,839    --
 ===  =======  =======================  =======  =======  ========  =========  =======  =======
 
 * `r01 <r01_first_synthesis.rst>`_ first synthesis and the choice of window depth
@@ -52,6 +53,8 @@ r20  97186ab  detailed route, running  +0.2     0        -20.2     0          4,
 * `r19 <r19_route_hot_spot.rst>`_ the routing hot spot and the via stacks' M3 pads off the track grid
 * `r20 <r20_closure_route.rst>`_ the unlimited route of r18 stopped, the route with the stacks on the tracks, padding probe
 * `r21 <r21_verification.rst>`_ reset and conflict runs, surviving mutants, own checks as sign-off faults
+* `r22 <r22_eco_routing.rst>`_ the route on the new grid stopped unconverged, a route with a limit, and the ECO's
+  routing on a routed database
 
 ``signoff.csv`` holds the sign-off figures of r16. It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt`` is the output of ``make checks`` on the r16 design.

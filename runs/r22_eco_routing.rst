@@ -1,0 +1,89 @@
+Route convergence on the new grid, and the ECO's routing
+=========================================================
+
+Unlimited route, stopped
+------------------------
+
+The route stage of 97186ab ran again on the global route of r20 (8 threads, beside probe runs of 4 threads). It
+repeated r20's counts exactly and went on past them::
+
+   iteration   violations   elapsed
+   0           81,199       18:34
+   1           41,611       23:23
+   2           40,772       21:56
+   3           11,304       18:46
+   4            6,539       15:10
+   5            4,875       11:49
+   6            4,263       12:37
+   7            3,839       13:08
+
+   after iteration 7
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing     117      0    277      0    108      0     31      0      6      0      0
+   Metal Spacing      164      0    232      0     75      0     49      0     12      0      1
+   Short              374     19    229      2     99      3     32      0     25      1      2
+   eolKeepOut         717      0    328      0    265      0    108      0     27      0      3
+
+The count fell by 10% an iteration from iteration 5 on, against r17's 30% at the same point (1,935 after
+iteration 6 on the r16 netlist), and no database is written before the router ends, so the run was stopped in its
+ninth iteration. The M3 shorts at the via stacks are gone as a class (229 shorts on M3 against 729 of 1,291 in r17),
+and what is left is spread over M2 to M4 and every type. The route stage now writes the router's violations after
+each iteration (``route_drc.rpt-N.rpt``), so that a stopped route still shows where they lie.
+
+Route with a limit of ten iterations
+------------------------------------
+
+To leave a database for the ECO and for sign-off, the same global route is routed again with ``-droute_end_iter 10``
+and a report after each iteration, in a build folder of its own. This is a probe, not the flow: the route stage
+keeps no limit, since none can be set from a route that ended.
+
+ECO routing on a routed database
+--------------------------------
+
+The ECO stage had not finished its incremental routing on the r16 database in any earlier run (r20). Three causes
+were found on that database (4 threads) and removed from the stage:
+
+====================================================  ========================================  ==========================
+symptom                                               cause                                     change
+====================================================  ========================================  ==========================
+``global_route -end_incremental`` ran for more than   the guides loaded from the routed         incremental global route
+30 minutes; samples of the stack were all in          database overflow near the repaired       without capacities
+``FastRouteCore::mazeRouteMSMD`` under                cells, and the router then reroutes       (``-infinite_cap``): 2,300
+``updateDirtyRoutes``                                 every net through the overflow            nets, 58,460 um, seconds
+track assignment laid 431,404 vertical wires, as      every net kept its guides, so the track   guides dropped from every
+many as a route from scratch                          assignment took up all of them            net that keeps its wires:
+                                                                                                31,362 wires
+1.68 million violations after a third of the first    ``extract_parasitics`` had run in the     extraction in sessions of
+iteration                                             session; after it the router reads the    its own
+                                                      routed wires wrongly (1,891,005 with
+                                                      extraction and no change at all, 12,435
+                                                      without)
+====================================================  ========================================  ==========================
+
+A probe that inserted 50 hold buffers by hand and routed them this way stood at 12,719 violations after a third
+of the first iteration, against 12,435 for the unchanged database, which still holds the 31,274 violations that
+r16's limited route left. The ECO stage now runs six sessions: extraction, repair and routing of ``func``,
+extraction, repair and routing of ``shift``, and a final extraction with a report for each mode.
+
+The stage also had a fault of its own: it took a cell as changed when its master or place changed, so a pin swap
+by the repair (43 in the r16 run) left both nets' wires on the old pins. A net is now routed again when its pins
+change or one of its cells moves or changes footprint, and a cell whose flavour alone changes keeps its wires
+(the R, L and SL masters of the kit have the same footprint and pins, 424 pairs compared). On the r16 database::
+
+   functional repair                         change by master or place   change by pins and footprint
+   before (extracted)                        -114.0 / -41.2 ps           -114.0 / -41.2 ps
+   repaired, before routing                  +5.3 / +5.0 ps              +5.3 / +5.0 ps
+   cells added or changed                    1,714                       1,422
+   nets routed again                         3,546                       2,873
+   router, after a third of iteration 0      29,638                      29,790
+   router, after iteration 0                 84,196                      --
+
+The nets routed again add about 50,000 violations in the first iteration, mostly shorts on M2 and M3 (12,832 and
+10,922), since their guides come from a global route without capacities and the first three iterations leave the
+other nets in place. The later iterations have to clear them.
+
+Not checked
+-----------
+
+The ECO's router has not yet run to its end on any database, and no timing after its routing is known: the r16
+database keeps its own unfinished route, and the route of this pass had not ended.

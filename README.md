@@ -25,17 +25,21 @@ the sign-off run's timing is the flat timing of the design.
 The closure pass that followed (r18, commit 55873e0) changed the RTL where sign-off's worst path asked for it (the
 training queue's binary read pointer, now one-hot places) and built the clock root of named kit cells with a buffer
 at each clock port. The flow now repairs after the clock tree in both modes, sizes cells at global route, routes
-without an iteration limit and runs the timing ECO on the routed database ahead of `make finish`. That pass reached
-global routing without overflow at 45.3% use with +0.2 ps of setup and -8.9 ps of hold on global-route parasitics.
-Its unlimited detailed route went from 85,430 violations to 12,642 in four iterations and was stopped there: the
-most persistent violations of the earlier unlimited route (r17) were M3 shorts to the power grid's via stacks, whose
-M3 pad lies off the track grid and is overlapped by the next track (r19), so that route was not expected to end
-clean. The detailed route of the same netlist with the stacks on the tracks (r20) was started in its place; after
-four iterations it had 11,304 violations with 601 M3 shorts, against 12,642 with 2,409, and 4,263 after seven, still
-running. Neither database has been
-through the ECO or sign-off yet. The ECO's repair, run on the r16 database, took its extracted timing from -114.0 ps
-of setup and -41.2 ps of hold to +5.3 and +5.0 ps before its incremental routing (1,714 cells added or resized,
-3,546 nets to route again); its incremental routing had not ended after 33 minutes in one run and 20 in another.
+without an iteration limit and runs the timing ECO on the routed database ahead of `make finish`. With the power
+grid's via stacks on the M3 and M4 tracks (commit 97186ab), the pass reaches global routing without overflow at
+44.3% use, with +0.2 ps of setup and -20.2 ps of hold on global-route parasitics (r20). Its detailed route does not
+converge: 81,199 violations after the first iteration, 11,304 after the fourth and 3,839 after the eighth, falling
+by 10% an iteration, spread over M2 to M4 and every type, and it was stopped (r22). The M3 shorts at the via
+stacks, the largest class of the earlier unlimited route (r17, r19), are gone as a class. A route of the same
+global route with a limit of ten iterations was started to leave a database for the ECO and sign-off (r22). No
+database of the closure pass has been through the ECO or sign-off yet.
+
+The ECO's routing on a routed database now works as far as its first iteration: its incremental global route runs
+without capacities and ends in seconds, only the nets that it reroutes keep their guides, and extraction runs in
+sessions of its own, since the detailed router misreads the routed wires after `extract_parasitics` in the same
+session (r22). On the r16 database its repair took the extracted timing from -114.0 ps of setup and -41.2 ps of hold
+to +5.3 and +5.0 ps before routing, with 1,422 cells added or changed in footprint and 2,873 nets to route again.
+Its router has not yet run to its end on any database.
 
 Earlier causes of the failure to route that were found and removed: scan chains stitched across clock groups (r12),
 the 7,334 synthesis buffers whose trees crossed the memory columns (r13), long wires left on M2 and M3 (r14), and
@@ -63,7 +67,7 @@ dropped (r15).
 | starting utilization | 50% | 50.1% at sizing (56.5% of the core after routing, sign-off) | r08 (r16) | 22337b6 (6de511d) |
 | global route overflow | none | 0 (45.3% use) | r18 | 55873e0 |
 | setup and hold on global-route parasitics | not negative | +0.2 ps setup, -8.9 ps hold (left to the ECO) | r18 | 55873e0 |
-| detailed route violations | none | 4,263 after seven iterations with the via stacks on the tracks, route running (r20); 11,304 after four; 12,642 after four without (stopped); 1,291 after thirteen (r17); 31,274 in the last routed database (r16) | r20, r17, r16 | 97186ab, 55873e0, 6de511d |
+| detailed route violations | none | 3,839 after eight iterations with the via stacks on the tracks, falling 10% an iteration, stopped (r22); 12,642 after four without them (stopped, r20); 1,291 after thirteen (r17); 31,274 in the last routed database (r16) | r22, r20, r17, r16 | 97186ab, 55873e0, 6de511d |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, drc, lvs, slack and electrical fail, every failed item listed in signoff/pending; the figures are recorded in runs/signoff.csv (written by `signoff run --record`) | r16 | 6de511d |
 | hold buffers after the tree | as few as the constraints allow | 3,916 with a 5 ps margin, func and shift (908 in r14, when the margin was read as 0.03 ps) | r18 | 55873e0 |
 | scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 523 to 524, 8,369 flops, 107 clock groups with 106 links between them; shift simulation of the final netlist: 0 out of order, 0 of 8,415 bits wrong | r16 (`make checks`) | 6de511d |
@@ -102,13 +106,15 @@ clock root).
 
 Open:
 
-- Detailed routing to zero violations, and with it sign-off's routing, drc and lvs checks. The most persistent
-  violations are M3 shorts at the grid's via stacks (r19). The route with the stacks on the tracks is r20.
+- Detailed routing to zero violations, and with it sign-off's routing, drc and lvs checks. With the via stacks on
+  the tracks the route does not converge (3,839 violations after eight iterations, r22); where the last ones lie is
+  read from the reports that the route stage now writes after each iteration.
+- The ECO's detailed route has not run to its end on any database, so the ECO stage is not shown to complete.
 - Timing, electrical and port buffers have been repaired in the flow (repair after the tree, sizing at global route,
   the ECO on extracted parasitics, port buffers, the clock root cells) but not yet judged by sign-off, since no
   database of the closure pass has reached a GDS.
-- The reference-count decode is the densest wiring on the die at ordinary cell density (r19); spreading it in global
-  placement is being judged at global route.
+- The reference-count decode is the densest wiring on the die at ordinary cell density (r19); padding it in global
+  placement changed no congestion figure (r20) and was not kept.
 - The hand-off timing models differ from the netlist with its parasitics by up to 27.4 ps at register-to-output on
   the r16 database, over the 5 ps bound of `make views-check`, on unbuffered output nets of r16 (the closure pass has
   output buffers).
