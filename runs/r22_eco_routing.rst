@@ -30,6 +30,29 @@ ninth iteration. The M3 shorts at the via stacks are gone as a class (229 shorts
 and what is left is spread over M2 to M4 and every type. The route stage now writes the router's violations after
 each iteration (``route_drc.rpt-N.rpt``), so that a stopped route still shows where they lie.
 
+Where the violations stay
+-------------------------
+
+The reports that the limited route below writes after each iteration (the same route, to the same counts) place
+the violations that do not go away in two windows::
+
+   iteration   all      north strip           east window          reference-count   rest
+                        x 40-95, y over 115   x 125-175, y 35-55   x 125-140, y 70-110
+   1           35,322   7,616                 3,345                2,483             21,878
+   3           11,304   4,874                 1,523                  872              4,035
+   4            6,539   3,403                 1,097                  405              1,634
+   5            4,875   2,826                   952                  274                823
+   6            4,263   2,623                   912                  240                488
+
+   (the reports list at most 10,000 end-of-line keep-out violations, so iterations 1 and 2 are cut short)
+
+The rest of the die clears at 40 to 50% an iteration, while the north strip falls by 7% and the east window by 4%.
+The north strip is the 16 um between the tops of the memory columns (y 117.84 um) and the core's north edge, over
+x 50 to 90 um: it holds the alias window's compare logic (the nets with the most violations are the stored
+values of the window entries, ``u_alias.u_window.g_entry[k].stored``, with 15 pins each), index logic, about a
+hundred input buffers of the 261 ports on that stretch of the edge, clock buffers and hold buffers, at about half
+of the area. The east window has not been read yet.
+
 Route with a limit of ten iterations
 ------------------------------------
 
@@ -76,11 +99,15 @@ change or one of its cells moves or changes footprint, and a cell whose flavour 
    cells added or changed                    1,714                       1,422
    nets routed again                         3,546                       2,873
    router, after a third of iteration 0      29,638                      29,790
-   router, after iteration 0                 84,196                      --
+   router, after 60% of iteration 0          --                          50,428
+   router, after iteration 0                 84,196                      84,650
 
-The nets routed again add about 50,000 violations in the first iteration, mostly shorts on M2 and M3 (12,832 and
-10,922), since their guides come from a global route without capacities and the first three iterations leave the
-other nets in place. The later iterations have to clear them.
+With the unchanged r16 database the router stood at 19,701 after 60% of its first iteration, so the nets routed
+again add about 30,000 violations by then, mostly shorts on M2 and M3 (12,811 and 10,992 after the iteration),
+since their guides come from a global route without capacities and the first three iterations leave the other
+nets in place. Routing a fifth fewer nets did not lower the count. The later iterations have to clear them, and
+on the r16 database they would also take up its own unfinished route, so both runs were stopped after the first
+iteration.
 
 Not checked
 -----------

@@ -29,7 +29,8 @@ without an iteration limit and runs the timing ECO on the routed database ahead 
 grid's via stacks on the M3 and M4 tracks (commit 97186ab), the pass reaches global routing without overflow at
 44.3% use, with +0.2 ps of setup and -20.2 ps of hold on global-route parasitics (r20). Its detailed route does not
 converge: 81,199 violations after the first iteration, 11,304 after the fourth and 3,839 after the eighth, falling
-by 10% an iteration, spread over M2 to M4 and every type, and it was stopped (r22). The M3 shorts at the via
+by 10% an iteration, and it was stopped (r22). Most of what is left lies in the strip between the memory columns
+and the north edge. The M3 shorts at the via
 stacks, the largest class of the earlier unlimited route (r17, r19), are gone as a class. A route of the same
 global route with a limit of ten iterations was started to leave a database for the ECO and sign-off (r22). No
 database of the closure pass has been through the ECO or sign-off yet.
@@ -107,8 +108,11 @@ clock root).
 Open:
 
 - Detailed routing to zero violations, and with it sign-off's routing, drc and lvs checks. With the via stacks on
-  the tracks the route does not converge (3,839 violations after eight iterations, r22); where the last ones lie is
-  read from the reports that the route stage now writes after each iteration.
+  the tracks the route does not converge (3,839 violations after eight iterations, r22). After seven iterations 62%
+  of the violations lie in the 16 um strip between the memory columns and the north edge (x 40 to 95 um), which
+  holds the alias window's compare logic and the input buffers of 261 ports, and 21% in a window at x 125 to 175,
+  y 35 to 55 um; the rest of the die clears at 40 to 50% an iteration (r22). The floorplan of that strip is the
+  next change.
 - The ECO's detailed route has not run to its end on any database, so the ECO stage is not shown to complete.
 - Timing, electrical and port buffers have been repaired in the flow (repair after the tree, sizing at global route,
   the ECO on extracted parasitics, port buffers, the clock root cells) but not yet judged by sign-off, since no
