@@ -43,6 +43,7 @@ the violations that do not go away in two windows::
    4            6,539   3,403                 1,097                  405              1,634
    5            4,875   2,826                   952                  274                823
    6            4,263   2,623                   912                  240                488
+   7            3,839   2,439                   825                  217                358
 
    (the reports list at most 10,000 end-of-line keep-out violations, so iterations 1 and 2 are cut short)
 
