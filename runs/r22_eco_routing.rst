@@ -36,7 +36,7 @@ Where the violations stay
 The reports that the limited route below writes after each iteration (the same route, to the same counts) place
 the violations that do not go away in two windows::
 
-   iteration   all      north strip           east window          reference-count   rest
+   iteration   all      north strip           east window          above r19         rest
                         x 40-95, y over 115   x 125-175, y 35-55   x 125-140, y 70-110
    1           35,322   7,616                 3,345                2,483             21,878
    3           11,304   4,874                 1,523                  872              4,035
@@ -44,15 +44,39 @@ the violations that do not go away in two windows::
    5            4,875   2,826                   952                  274                823
    6            4,263   2,623                   912                  240                488
    7            3,839   2,439                   825                  217                358
+   8            3,449   2,287                   718                  210                234
 
    (the reports list at most 10,000 end-of-line keep-out violations, so iterations 1 and 2 are cut short)
 
 The rest of the die clears at 40 to 50% an iteration, while the north strip falls by 7% and the east window by 4%.
-The north strip is the 16 um between the tops of the memory columns (y 117.84 um) and the core's north edge, over
-x 50 to 90 um: it holds the alias window's compare logic (the nets with the most violations are the stored
-values of the window entries, ``u_alias.u_window.g_entry[k].stored``, with 15 pins each), index logic, about a
-hundred input buffers of the 261 ports on that stretch of the edge, clock buffers and hold buffers, at about half
-of the area. The east window has not been read yet.
+After iteration 8 the two windows hold 3,008 of 3,449 violations (87%) on 9% of the die, and the reference-count
+window of r19 is clear.
+
+.. image:: r22_route_heat.png
+
+The report after iteration 8 and the global route database were read by place, unit, net and layer:
+
+* North strip (x 10 to 95 um, y 115 to 136 um). It holds 5,810 cells, 4,387 of them of the alias window
+  (``rep_window``, 65% of that unit, its flops spread from x 13 to 106 um), where the plan keeps the strip for the
+  index logic (1,103 cells here) and puts the window east, under its own north pins. Cells use 57% of the area
+  against 45% over the logic, with 16.5 pins per um2 against 12.0, and the global route uses 1.4 to 1.6 times the
+  mean on M2, M4 and M6. 85 to 87% of the routed area on M2 to M4 belongs to window nets (typically 14 pins, 40 to
+  73 um east to west), and 99% of the violations touch a window net: the window's own wiring in a thin strip.
+* East window (x 125 to 170 um, y 35 to 55 um), the training queue. A 10 um square at x 130 to 140 um was placed
+  at 65% and reached 90% after the clock tree, which put 74 of its 588 latency-balancing delay buffers there at the
+  queue's clock gates, with 32 gates and their leaf buffers. 329 of its 718 violations touch a clock net, 280 a net
+  with the tree's double-spacing rule.
+* VDD and VSS: 136 violations, 130 on M3, next to the M2 to M5 stacks, whose VIA23 pad leaves 13 nm to a wire on
+  the next track where the rule asks 18 nm.
+
+Trials at global route (placement and global route again on copies, without the tree): a 25% density screen over
+the strip in global placement moved the window cells out (138 of 3,732 left) but added 5.5% of wire and 75 full
+5 um bins in the east; keeping the screen through detailed placement pushed 1,670 alias cells into the memory
+channels (+6.7% wire); keeping 20 more points of M2 to M4 back over the strip still overflowed after 60 extra
+iterations; padding the delay buffers by four sites took the queue square from 90% to 85% and changed no route
+density. None of these was taken further, and none has been judged by a detailed route. The next pass gives the
+window a region of its own beside the alias logic, as the plan draws it, and the tree's balancing delays room at
+the queue's gates.
 
 Route with a limit of ten iterations
 ------------------------------------

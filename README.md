@@ -110,9 +110,10 @@ Open:
 - Detailed routing to zero violations, and with it sign-off's routing, drc and lvs checks. With the via stacks on
   the tracks the route does not converge (3,839 violations after eight iterations, r22). After seven iterations 62%
   of the violations lie in the 16 um strip between the memory columns and the north edge (x 40 to 95 um), which
-  holds the alias window's compare logic and the input buffers of 261 ports, and 21% in a window at x 125 to 175,
-  y 35 to 55 um; the rest of the die clears at 40 to 50% an iteration (r22). The floorplan of that strip is the
-  next change.
+  holds two thirds of the alias window's cells where the plan keeps it for the index logic, and 21% at the training
+  queue's clock gates (x 125 to 175, y 35 to 55 um), where the tree put its balancing delays; the rest of the die
+  clears at 40 to 50% an iteration (r22). A region of its own for the window and room for the delays are the next
+  change.
 - The ECO's detailed route has not run to its end on any database, so the ECO stage is not shown to complete.
 - Timing, electrical and port buffers have been repaired in the flow (repair after the tree, sizing at global route,
   the ECO on extracted parasitics, port buffers, the clock root cells) but not yet judged by sign-off, since no
