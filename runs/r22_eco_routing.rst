@@ -45,6 +45,7 @@ the violations that do not go away in two windows::
    6            4,263   2,623                   912                  240                488
    7            3,839   2,439                   825                  217                358
    8            3,449   2,287                   718                  210                234
+   9            2,810   1,926                   510                  210                164
 
    (the reports list at most 10,000 end-of-line keep-out violations, so iterations 1 and 2 are cut short)
 
@@ -82,7 +83,8 @@ Route with a limit of ten iterations
 ------------------------------------
 
 To leave a database for the ECO and for sign-off, the same global route is routed again with ``-droute_end_iter 10``
-and a report after each iteration, in a build folder of its own. This is a probe, not the flow: the route stage
+and a report after each iteration, in a build folder of its own. It repeated the counts above and stood at 2,810
+after iteration 9, when this record was written. This is a probe, not the flow: the route stage
 keeps no limit, since none can be set from a route that ended.
 
 ECO routing on a routed database
