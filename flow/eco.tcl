@@ -10,6 +10,13 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # incremental router made no move in seven minutes (r10). Cells that the repair adds or resizes are legalized with
 # every other cell locked, and the design is then routed again, globally and in detail.
 #
+# Parasitics of the repair: nets that the repair leaves alone keep their extracted parasitics, and nets that it
+# makes or changes get a global-route estimate. Without a global route in the session the resizer had no estimate
+# for a changed net (EST-0027, wire load models, of which the kit has none), so a new buffer's net had no wire: the
+# repair read +5.0 ps of setup, the same database with the old parasitics -29.9 ps (2,288 drivers without or with
+# partial parasitics), and its route -78.4 ps (r26). Setup is repaired to a margin of 10 ps for the difference
+# between the estimate and the wires of the new route.
+#
 # The detailed router does not take up a routed database and route only what the repair changed. Its first three
 # iterations keep every net that has wires and route the others; a later iteration that ripped up a kept net near a
 # violation stopped with DRT-1231, a pin without an access point (u_alias.s5_target[7]/SE on the r24 database, in
@@ -37,7 +44,7 @@ if {$step eq "all"} {
     exec env ECO_STEP=$step ECO_MODE=$mode ECO_INPUT=$input ECO_OUTPUT=$output \
       openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
   }
-  file delete $build_dir/7_2_eco_func.odb $build_dir/7_2_eco_repaired.odb
+  file delete $build_dir/7_2_eco_func.odb $build_dir/7_2_eco_repaired.odb $build_dir/7_2_eco_func.nets
   exit
 }
 set mode $::env(ECO_MODE)
@@ -123,8 +130,20 @@ if {$step eq "route"} {
   write_db $build_dir/$output
   exit
 }
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/7_2_eco_before.spef
+# wires
+# The global router leaves out every net that has wires (no net routed on the routed database), so the repair
+# sessions take the signal wires away first; the route step below routes every net again in any case.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# extracted parasitics, which the clock leaf split reads
+if {$mode eq "func"} {
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_2_eco_before.spef
+  }
 }
 
 # cells before the repair
@@ -175,6 +194,44 @@ if {$mode eq "func"} {
   close $handle
 }
 
+# parasitics of the repair
+# A global route of the whole design gives every net an estimate and the resizer its source for the nets that it
+# changes. The extracted parasitics then stand on every net, except on those that this session's leaf split or the
+# functional repair before it (7_2_eco_func.nets, written below) made or changed: those keep the estimate
+# (flow/spef_merge.py), since their old extraction no longer fits their pins. The split comes first because a net
+# that changes after the estimate stops the repair (EST-0104).
+proc changed_nets {} {
+  upvar #0 block block pins_before pins_before
+  set names {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+set estimated_nets $build_dir/7_2_eco_${mode}_estimated.nets
+if {$mode eq "func"} {
+  set handle [open $estimated_nets w]
+  puts $handle [join [lsort [changed_nets]] \n]
+  close $handle
+} else {
+  file copy -force $build_dir/7_2_eco_func.nets $estimated_nets
+}
+source [file dirname [info script]]/grt_settings.tcl
+global_route {*}$route_args -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
+estimate_parasitics -global_routing -spef_file $build_dir/7_2_eco_estimate.spef
+foreach corner $corners {
+  exec python3 [file dirname [info script]]/spef_merge.py $build_dir/7_2_eco_before.spef $estimated_nets \
+    $build_dir/7_2_eco_estimate_$corner.spef $build_dir/7_2_eco_${mode}_$corner.spef >@ stdout 2>@ stderr
+  read_spef -corner $corner $build_dir/7_2_eco_${mode}_$corner.spef
+  file delete $build_dir/7_2_eco_estimate_$corner.spef $build_dir/7_2_eco_${mode}_$corner.spef
+}
+file delete $estimated_nets
+report_parasitic_annotation
+figures "$mode at the start of the repair"
+
 # repair
 # Buffer removal is skipped, because a net merged by it has no new or moved cell that would mark it for routing.
 # Hold buffers are RVT, as in the clock tree stage.
@@ -192,7 +249,7 @@ if {$mode eq "func"} {
   if {[lmap cell $clock_root_cells {get_property $cell ref_name}] ne $root_masters} {
     utl::error RSZ 901 "repair_design resized a clock root cell"
   }
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 }
 set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL */HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
 set_dont_use $fast_buffers
@@ -201,6 +258,7 @@ unset_dont_use $fast_buffers
 set_dont_use $dont_use
 
 figures "$mode repaired, before routing"
+report_parasitic_annotation
 
 # changed cells and nets
 set changed {}
@@ -254,4 +312,9 @@ if {[llength $changed] || [dict size $touched]} {
   close $handle
 }
 
+if {$mode eq "func"} {
+  set handle [open $build_dir/7_2_eco_func.nets w]
+  puts $handle [join [lsort [dict keys $touched]] \n]
+  close $handle
+}
 write_db $build_dir/$output
