@@ -29,6 +29,10 @@ r18  55873e0  detailed route, stopped  +0.2     0        -8.9      0          12
 r19  (probe)  global route, r16 copy   -93.3    --       --        0          --       --
 r20  97186ab  detailed route, stopped  +0.2     0        -20.2     0          4,263    --
 r22  97186ab  detailed route, stopped  --       --       --        0          3,839    --
+r23  995f659  detailed route, stopped  -20.1    --       -7.7      0          124      --
+r24  995f659  GDS, sign-off (no ECO)   -97.3    -7,150   -10.3     0          129      10,992
+r25  b04231a  ECO route, stopped       -78.4    -2,648   -21.2     0          196      --
+r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          161      11,168
 ===  =======  =======================  =======  =======  ========  =========  =======  =======
 
 * `r01 <r01_first_synthesis.rst>`_ first synthesis and the choice of window depth
@@ -62,6 +66,9 @@ r22  97186ab  detailed route, stopped  --       --       --        0          3,
   routed worse and dropped; the route of r23's database to a limit, and the first sign-off of the closure pass
 * `r25 <r25_eco_route.rst>`_ the timing ECO's route: DRT-1231 on a routed database, every net routed again; clock
   leaves split on extracted slews; scan output buffers at their ports
+* `r26 <r26_eco_parasitics.rst>`_ the ECO's repair with global-route estimates on the nets it changes, its sign-off
+  (setup -56.7 ps, clock slew and timing models mended)
 
-``signoff.csv`` holds the sign-off figures of the last whole run (r24). It is written by ``signoff run signoff/rep.toml --record`` and
-is not edited by hand. ``r16_checks.txt`` is the output of ``make checks`` on the r16 design.
+``signoff.csv`` holds the sign-off figures of the last whole run (r26). It is written by ``signoff run signoff/rep.toml --record`` and
+is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
+``make views-check``) on those designs; ``r26_signoff.txt`` is the summary of r26's sign-off run.

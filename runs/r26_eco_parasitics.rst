@@ -1,0 +1,99 @@
+The ECO's repair on estimates of the nets it changes, and its sign-off
+=====================================================================
+
+r25 left the timing ECO with a repair that did not survive its own route: +5.0 ps of setup and hold before the route,
+-78.4 and -21.2 ps after it (eco4). This pass finds why, changes the repair so that it sees wires on the nets that it
+changes, runs the ECO on b1's route (the placement of b780e69, routed with the probe's limit of 14 iterations), and
+signs off the result. The ECO ran on 7 threads, in a build folder of its own.
+
+Why the repair was lost
+-----------------------
+
+The repair sessions read the extraction of the routed database, then ran ``repair_design`` and ``repair_timing``
+with no global route in the session. The resizer then has no source for the parasitics of a net that it makes or
+changes, and eco3's log says so at each repair::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The kit's set-up has no wire load model, so each new buffer's output net, and each net whose pins changed, was timed
+with no wire. eco3's repaired database, read back in a session of its own with the old extraction::
+
+   the repair's own figure        setup +5.0 ps    hold +5.0 ps
+   old extraction, read back      setup -29.9 ps   hold +5.0 ps    1,530 drivers without parasitics, 758 partial
+   after its route (eco4)         setup -78.4 ps   hold -21.2 ps
+
+Change (3459d86). Each repair session takes the signal wires away, routes the design globally with the route
+stage's settings, estimates every net from that route and then reads the extraction for every net except those that
+an earlier step changed, which keep the estimate. ``flow/spef_merge.py`` writes that file: the extracted SPEF without
+those nets, and the estimate's sections for them, converted to the extraction's units. The nets that the repair then
+changes are estimated again by the incremental global route. Two tool behaviours shaped the order:
+
+* The global router leaves out every net that has wires. On the routed database it routed none
+  (``[INFO GRT-0014] Routed nets: 0``) and the estimate found no route (EST-0026), so the wires go first; the
+  route step routes every net again in any case.
+* ``read_spef`` replaces the whole parasitic set of a corner, estimates included, so the estimate cannot be kept
+  for some nets by reading the SPEF after it; hence the merged file. A net that changes after the estimate stops
+  the repair (``[ERROR EST-0104] inconsistent parasitics state``), so the clock leaf split now comes first.
+
+Setup is repaired to a margin of 10 ps (5 before), for the difference between the estimate and the new route.
+
+The ECO on b1's route (e5)
+--------------------------
+
+The stage of 3459d86 on b1's routed database (``eco.rpt``, and the resizer's lines)::
+
+   func at the start of the repair: setup -106.3 ps, hold -9.6 ps, setup tns -6661.8 ps, hold buffers 3391
+   func clock leaf buffers 40 on 5 nets over 55 ps at typical
+   repair_design                    Inserted 985 buffers in 532 nets, resized 4
+   repair_timing -setup             189 endpoints; 91 buffers, 290 resized (208 Vt only), 47 pin swaps
+   repair_timing -hold              277 endpoints; 173 hold buffers (RVT)
+   func repaired, before routing: setup 10.0 ps, hold 5.0 ps, setup tns 0.0 ps, hold buffers 3564
+   report_parasitic_annotation      569 drivers without parasitics (the tree's clkload cells, which drive nothing), 0 partial
+   shift repaired, before routing: setup 8771.0 ps, hold 9.9 ps (no change)
+
+Its route (global route without overflow at 47.1%, then detailed route to the probe's limit)::
+
+   iteration   0       1       2       3      4      5    6    7    8    9    10   11   12   13   14
+   b1          67,056  29,193  27,416  4,618  1,576  978  622  461  338  290  246  226  194  193  183
+   e5          66,083  28,993  27,672  4,146  1,536  905  654  348  307  229  191  180  174  170  161
+
+The repair added 1,375 cells and the route followed the route stage's counts. The stage's own extraction after the
+route read setup -56.7 ps and hold -5.8 ps.
+
+Sign-off of e5 (``signoff run --record``, finish and views of 3459d86 on e5's database in ``build/rep``;
+``runs/r26_signoff.txt``)::
+
+   SIGNOFF FAIL rep (not signed off): 23 passed; failed: drc, clocks; open: routing, lvs, slack, electrical
+
+   item                  r24 (no ECO)                    r26 (e5)
+   setup, SS             -97.3 ps, 178 endpoints        -56.7 ps, 111 endpoints, 2.42 ns in all
+   hold                  -10.3 ps (shift, SS)           -11.8 ps (shift, SS), 31 endpoints at FF in func
+   slew over 0.32 ns     4,340 pins, up to 0.570 ns     626 pins, up to 0.473 ns
+   capacitance           5 drivers, up to 29.0 fF       3 drivers, up to 26.0 fF
+   clock slew at TT      76.5 ps at 9 pins              passes (the row is now removed)
+   router violations     129                            161
+   lvs shorts            11                             15
+   drc, default sample   none                           1 M3.S.1 marker at x 69.4, y 126.4 um
+   faults, IR, power     pass                           pass (55.0 mW)
+
+``clocks`` fails only because its pending row no longer has anything under it: the ECO's leaf split on extracted
+slews mended the clock slew. ``drc`` fails on one marker among the router's unfinished wires at the top of the lane 4
+column, which had no pending row. ``make checks`` passed 7 of 7 and ``make views-check`` 7 of 7 on this database
+(``runs/r26_checks.txt``): the timing models now agree with the netlist within 3.8 ps at register-to-port setup
+(16.7 ps at ``scan_out[14]`` in r24), since the scan outputs' buffers stand at their ports.
+
+The worst setup path after the route, ``u_alias.s5_valid`` to ``u_alias.ali_preg[34]`` (SS)::
+
+   clock at the launch register (ungated, behind the register tree's balancing delays)   529.2 ps
+   clock at the capture register (behind u_alias.u_result_gate)                         421.6 ps
+   data: a chain of AND4x2, AND5x2 and OA222x2 cells, each driving one load over 10 to 20 fF, 60 to 100 ps a stage
+
+Two causes are read from it. First, the new route moves every net's wires, and with them the parasitics that the
+repair was made on: on this path the nets are not ones that the repair changed. Second, the tree reaches the
+ungated alias registers about 100 ps after the gated result registers that they feed, so these paths lose that much
+of the period before any wire; it was 94 ps on eco4's worst path too. The first belongs to the ECO; the second to
+the clock tree stage, which has not been changed in this pass.
+
+Where the router stops: of e5's 161 violations, 86 lie at the top of the lane 5 column (x 84 to 96 um, y 115 to
+132 um), 57 at the top of the lane 4 column (x 64 to 76 um), 12 in the training queue (x 140 to 165 um, y 45 to
+65 um) and 6 elsewhere. The lane 5 spot is the one of r23, r24 and b1; the lane 4 spot had 4 of r24's 129.

@@ -9,104 +9,65 @@ M7), clocked at 850 MHz.
 
 ![REP layout](runs/layout.png)
 
-*GDS of run r24 from the flow at commit 995f659: its detailed route stopped after iteration 14 with 129 violations and finished without the timing ECO, so it is not signed off. The 18 table memories stand in six lane columns in the west, logic to the east, M7 straps over the whole block.*
+*GDS of run r26 (flow at commit 3459d86): the timing ECO's database, whose detailed route stopped after iteration 14
+with 161 violations, so it is not signed off. The 18 table memories stand in six lane columns in the west, logic to
+the east, M7 straps over the whole block.*
 
 The design is specified in [REP design](doc/plan.rst) and [REP interface](doc/interface.rst), and the review of the
-plan with its fixes is in [REP design review](doc/design_review.rst). Runs and their records are in [runs](runs/).
+plan with its fixes is in [REP design review](doc/design_review.rst). Chip integration reads
+[REP integration](doc/integration.rst). Runs and their records are in [runs](runs/).
 
 ## Status
 
-The block is **not signed off**. Each figure below names the run and the commit that made it. The last whole
-sign-off run is r24's, on the closure pass (flow at commit 995f659) with its detailed route stopped by a probe's limit
-after iteration 14 (129 violations) and finished without the timing ECO: `SIGNOFF FAIL`, 23 checks passed; drc, port buffers, IR, power, port register skew and the planted
-faults pass; routing (129 violations), lvs (11 shorts), setup (-97.3 ps), hold (-10.3 ps), slew, capacitance and
-clock slew (76.5 ps at 9 pins) do not, each listed in [signoff/pending](signoff/pending) with its figure and cause.
-The project's own checks (`make checks`) passed 7 of 7 on that design ([runs/r24_checks.txt](runs/r24_checks.txt)).
-It is one flat level, so the sign-off run's timing is the flat timing of the design.
+The block is **not signed off**, and release 1.0 has not been made. The last whole sign-off run is r26's, on the
+timing ECO's database of commit 3459d86 (placement of b780e69, routes stopped by a probe's limit of 14 iterations):
+`SIGNOFF FAIL`, 23 checks pass ([runs/r26_signoff.txt](runs/r26_signoff.txt)). What fails is listed in
+[signoff/pending](signoff/pending) with its figure and cause:
 
-The closure pass that followed (r18, commit 55873e0) changed the RTL where sign-off's worst path asked for it (the
-training queue's binary read pointer, now one-hot places) and built the clock root of named kit cells with a buffer
-at each clock port. The flow now repairs after the clock tree in both modes, sizes cells at global route, routes
-without an iteration limit and runs the timing ECO on the routed database ahead of `make finish`. With the power
-grid's via stacks on the M3 and M4 tracks (commit 97186ab), the pass reaches global routing without overflow at
-44.3% use, with +0.2 ps of setup and -20.2 ps of hold on global-route parasitics (r20). Its detailed route does not
-converge: 81,199 violations after the first iteration, 11,304 after the fourth and 3,839 after the eighth, falling
-by 10% an iteration, and it was stopped (r22). Most of what is left lies in the strip between the memory columns
-and the north edge. The M3 shorts at the via
-stacks, the largest class of the earlier unlimited route (r17, r19), are gone as a class. A route of the same
-global route with a limit of ten iterations stood at 2,810 violations after its ninth and ended with the session,
-before writing its database (r22). No database of the closure pass has been through the ECO or sign-off yet.
+- routing, lvs and drc: 161 router violations (30 shorts), 15 shorts in the GDS and one M3 spacing marker, all at
+  the router's unfinished spots at the top of the lane 4 and lane 5 columns and in the training queue;
+- slack: -56.7 ps of setup at SS (111 endpoints) and -11.8 ps of hold (shift, SS);
+- electrical: 626 pins over the slew limit at SS and 3 drivers over the capacitance limit;
+- clocks fails only on a pending row with nothing under it: the clock slew now passes (55.4 ps at TT).
 
-The placement now targets a cell density of 0.52 (0.60 before), which takes the densest 10 um windows of the strip
-from 71% to 64% of cell use and those of the training queue from 75% to 62%, and the tree's balancing delays are
-shared by neighbouring clock gates (390 delay buffers against 588). Its global route has no overflow at 47.5% use,
-+0.3 ps of setup and -11.0 ps of hold (r23). Its detailed route fell faster than r22's (1,795 violations after
-the fifth iteration against 6,539, 428 after the tenth; 33ae756) but slowed to 2.5% an iteration at 388 and was stopped in its
-twelfth. 276 of the 428 lay in a band over the lane 5 column where the 32 trunk nets of the training queue's gated
-clocks cross it on M6 with the double spacing that the tree builder gives trunk nets. The tree is now built with
-the default rule on every clock net; its global route has no overflow at 47.0% use, -20.1 ps of setup after sizing
-and -7.7 ps of hold, and its detailed route stood at 170 violations after the twelfth iteration (388 with the double
-spacing) and 124 after the sixteenth, nearly all in one spot at the top of the lane 5 column, where the column's
-wide M5 straps cover 64% of the width under 49 north ports (r23, 995f659). A placement region for the alias window beside
-the alias logic, as the plan draws it, was tried and dropped: the alias logic took the window's place in the strip,
-and the global route kept its overflow after 30 iterations (r23).
+The project's own checks (`make checks`) passed 7 of 7 and the views' read-back (`make views-check`) 7 of 7 on
+that database ([runs/r26_checks.txt](runs/r26_checks.txt)). The block is one flat level, so the sign-off run's
+timing is the flat timing of the design.
 
-Two changes for that spot were routed and dropped (r24). Stacking only the middle pair of each column's M5 straps
-down to the rails over the strips (bb5ae31, reverted in 808c158) freed the M3 tracks that the stacks' pads closed
-and gave a global route without overflow at 45.0% use with setup met and 2,506 hold buffers against 3,391, but its
-placement routed worse: 665 violations after the tenth iteration against 249, 401 after the fifteenth against 129,
-at 30 minutes an iteration. Padding every cell of six or more signal pins by a site on each side followed the same
-counts. In both, the violations that stayed lay in the alias window's select logic at the top of the lane 4 and 5
-columns, many-pin cells at 17 signal pins per um2, and in the reference-count decode.
-
-The timing ECO on the routed r24 database repaired its extracted timing from -97.3 ps of setup and -5.8 ps of hold
-to +5.0 and +5.0 ps before routing, with 1,143 cells added or changed and 49 clock leaf buffers (r25). Its
-detailed route on the routed database stopped in its second iteration with DRT-1231, a pin without an access point
-on a net that had kept its wires, and probes that rerouted only the nets at the route's violations stopped the same
-way. The stage now repairs both modes before routing and routes every net again (f625771). With guides from an
-incremental global route for the changed nets, that route converged at about 12% an iteration (1,604 violations
-after iteration 14, against 129 for the route stage), and the stage's extraction after it read -94.5 ps of setup
-and -15.9 ps of hold again, on other paths: a repair made on the old wires does not survive a new route. The stage
-now routes the repaired design globally with the route stage's settings first (b04231a): that route converged as
-the route stage's does (196 violations after iteration 14), but read -78.4 ps of setup and -21.2 ps of hold after
-it (r25). The ECO still needs a repair on the wires that are finally drawn. The scan outputs' buffers
-now stand at their ports, and a new placement with them (b1) routed to 183 violations after iteration 14, 169 of them
-in the same spot at the top of the lane 5 column (r25).
-
-Earlier causes of the failure to route that were found and removed: scan chains stitched across clock groups (r12),
-the 7,334 synthesis buffers whose trees crossed the memory columns (r13), long wires left on M2 and M3 (r14), and
-the first pass's iteration limit of the detailed route (r17). A double-width rule on every clock net was tried and
-dropped (r15).
+Release 1.0 needs `make signoff` from an empty build folder on the release commit, and then
+`signoff run signoff/rep.toml --release`. With the route and the ECO's route unlimited, as the flow has them, that
+run has not been made: no route of this design has yet run to its end (see C1 under Open).
 
 ## Targets and measured results
 
+Every figure names the run and the commit of the flow that made it. Sign-off figures of r26 are from
+`runs/signoff.csv` and the sign-off report of that run.
+
 | item | target | measured | run | commit |
 |---|---|---|---|---|
-| clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off, routed database without the ECO: -97.3 ps setup (SS, 178 endpoints), -10.3 ps hold (shift, SS), -5.8 ps hold (func, FF); r16: -114 ps, -47.0 ps | r24 | 995f659 |
+| clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -56.7 ps setup (SS, 111 endpoints), -11.8 ps hold (shift, SS), -5.8 ps hold (func, FF, 31 endpoints) | r26 | 3459d86 |
 | placed setup slack (SS, ideal clock, scan flops, gates, derates) | no worse than -59 ps | -10.7 ps | r18 | 55873e0 |
-| standard cells | 50,000 planned, at most 100,000 | 67,599 after synthesis, 79,273 after the tree and its repair (3,391 hold buffers) | r23 | 995f659 |
+| standard cells | 50,000 planned, at most 100,000 | 67,581 after synthesis, 76,073 placed in the final database (3,564 hold buffers) | r26 | 3459d86 |
 | window depth | nearest 50,000 cells in 32 to 96 | 32 (68,286 cells; 83,916 at 64) | r01, r03 | 46b9535 |
-| groups per 100 cycles | at least 100 | 100 | bench, workload run | 22337b6 |
-| alias latency | at most 6 cycles | 6 | bench, workload run | 22337b6 |
-| line and branch coverage | at least 90% | 100% of 561 lines, 100% of 159 branches | signoff coverage | c90f112 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20; the five survivors cannot be told apart at the ports (r21) | signoff mutants | c90f112 |
-| port register offset from mean clock arrival | at most 59 ps at every corner | sign-off: 46.3 / 34.8 / 27.9 ps (SS / TT / FF), 0 of 1,610 port registers over | r24 | 995f659 |
-| clock slew at TT | at most 60 ps | sign-off: 76.5 ps at u_train.g_entry[7].even_entry[71], 9 of 8,396 pins over (r16: 42.0 ps) | r24 | 995f659 |
-| IR drop per rail, sign-off (static, supplies at the 1,104 M7 pin shapes of each rail) | at most 3% (21 mV), budgeted per region: about 16 mV of it in the memory block | VDD 2.373% (16.6 mV at x 74.0, y 61.8 um), VSS 2.224% (15.6 mV at x 52.1, y 76.1 um), both worst points in the memory block | r24 | 995f659 |
-| power, sign-off (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 54.8 mW: memories 27.0 mW, clock 7.2, sequential 7.8, combinational 12.8, leakage 0.13 | r24 | 995f659 |
-| SLVT share | at most 35% | 0.4% placed | r13 | 073f931 |
-| M6 / M7 strap share | at most 20% | 10.9% / 16.4% | r08 | 2931c4d |
-| starting utilization | 50% | 50.1% at sizing (56.5% of the core after routing, sign-off) | r08 (r16) | 22337b6 (6de511d) |
-| global route overflow | none | 0 (47.0% use) | r23 | 995f659 |
-| setup and hold on global-route parasitics | not negative | -20.1 ps setup after sizing, -7.7 ps hold (left to the ECO) | r23 | 995f659 |
-| detailed route violations | none | 129 after iteration 14 with a probe's limit (r24); without a limit 124 after iteration 15, stopped (r23); 3,839 after iteration 7 with the via stacks on the tracks (r22); 31,274 in the r16 database | r24, r23, r22, r16 | 995f659, 97186ab, 6de511d |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on the routed database without the ECO: 23 checks pass; drc and port buffers pass (their pending rows removed), clock slew, slew and capacitance fail, routing (129), lvs (11 shorts) and slack stay open; every open item is listed in signoff/pending; the figures are recorded in runs/signoff.csv (written by `signoff run --record`) | r24 | 995f659 |
-| hold buffers after the tree | as few as the constraints allow | 3,391 with a 5 ps margin, func and shift (2,627 at density 0.60 in r20; 908 in r14, when the margin was read as 0.03 ps) | r23, r20 | 995f659, 97186ab |
-| scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 524 to 525, 8,396 flops; shift simulation of the final netlist: 0 out of order, 0 of 8,420 bits wrong | r24 (`make checks`) | 995f659 |
-| control outputs after reset | none unknown (four-state simulation) | 0 of 310 cycles on the synthesized netlist and on the final netlist | r24 (`make checks`) | 995f659 |
-| SLVT share, final | at most 35% | 1.3% of 74,755 cells | r24 (`make checks`) | 995f659 |
-| M6 / M7 strap share, final | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r24 (`make checks`) | 995f659 |
-
+| groups per 100 cycles | at least 100 | 100 | r26 (bench) | 3459d86 |
+| alias latency | at most 6 cycles | 6 | r26 (bench) | 3459d86 |
+| line and branch coverage | at least 90% | 100% of 561 lines, 100% of 159 branches | r26 (coverage) | 3459d86 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the survivors are explained in r21 | r26 (mutants) | 3459d86 |
+| port register offset from mean clock arrival | at most 59 ps at every corner | 51.2 / 39.2 / 32.2 ps (SS / TT / FF), 0 of 1,610 port registers over | r26 | 3459d86 |
+| clock slew at TT | at most 60 ps | 55.4 ps, 0 of 8,396 pins over (r24: 76.5 ps at 9 pins) | r26 | 3459d86 |
+| IR drop per rail (static, supplies at the 1,104 M7 pin shapes of each rail) | at most 3% (21 mV), about 16 mV of it in the memory block | VDD 2.37% (16.6 mV at x 43.1, y 73.2 um), VSS 2.24% (15.7 mV at x 51.9, y 79.9 um), both in the memory block | r26 | 3459d86 |
+| power (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 55.0 mW: memories 27.0, clock 7.2, sequential 7.6, combinational 13.2, leakage 0.13 | r26 | 3459d86 |
+| SLVT share | at most 35% | 1.5% of 76,073 cells | r26 (`make checks`) | 3459d86 |
+| M6 / M7 strap share | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r26 (`make checks`) | 3459d86 |
+| starting utilization | 50% | 51.0% of the core at the floorplan (58.6% after the ECO) | r26 | 3459d86 |
+| global route overflow | none | 0 at 47.1% use (the ECO's global route) | r26 | 3459d86 |
+| setup and hold on global-route parasitics | not negative | -4.05 ps setup after sizing, -10.7 ps hold, left to the ECO (b1) | r25 | b780e69 |
+| detailed route violations | none | 161 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 183 | r26 | 3459d86 |
+| timing models against the netlist | within 5 ps at every port | 3.8 ps at most (register to port, setup; r24: 16.7 ps at scan_out[14]) | r26 (`make views-check`) | 3459d86 |
+| hold buffers | as few as the constraints allow | 3,391 after the tree, 3,564 after the ECO, with 5 ps of margin | r26 | 3459d86 |
+| scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 524 to 525, 8,396 flops; shift simulation of the final netlist: 0 out of order, 0 of 8,420 bits wrong | r26 (`make checks`) | 3459d86 |
+| control outputs after reset | none unknown (four-state simulation) | 0 of 310 cycles on the synthesized and on the final netlist | r26 (`make checks`) | 3459d86 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, lvs, slack and electrical open, drc and clocks fail (see Status) | r26 | 3459d86 |
 
 ## Closed and open
 
@@ -121,54 +82,40 @@ Closed:
 - RTL of every unit at full size ([rtl](rtl/)), WIN_DEPTH 32, with 10-bit sequence numbers and the no-alias mark.
 - Self-checking testbench, 12 runs, among them a reset run (reset alone, in mid-traffic and during a sweep, with an
   access of every kind in the first cycle after it) and a run of seven directed conflicting requests, and the
-  window depth runs at 32 and 96. Coverage 100% of lines and branches, mutants 29 of 30 and 16 of 20; the five
-  surviving mutants are explained in [r21](runs/r21_verification.rst).
+  window depth runs at 32 and 96. Coverage 100% of lines and branches; the surviving mutants are explained in
+  [r21](runs/r21_verification.rst).
 - Constraints for `func` and `shift` ([constraints](constraints/)).
 - Seven-layer set-up, floorplan, power grid, scan replacement and stitching, placement, clock tree with its repair
   in both modes, global route, detailed route, timing ECO and finish as make stages, each with its database.
-- Hand-off views (`make views`) and their read-back by the consuming tools (`make views-check`), see
-  [REP integration](doc/integration.rst).
+- Hand-off views (`make views`) and their read-back by the consuming tools (`make views-check`), 7 of 7 on r26.
 - The project's own checks of what `signoff` does not measure (`make checks`), each shown to fail on a damaged input,
-  in CI and as sign-off faults.
+  in CI and as sign-off faults (14 of 14 planted faults caught in r26).
+- Clock slew at TT (the ECO splits leaf nets on extracted slews, r25, r26) and the timing models' register-to-port
+  figure (scan output buffers at their ports, r25, r26).
 
 RTL freeze is declared at commit 22337b6 with the outline: a core of 211.680 x 131.760 um (27,891 um2) inside a die of
 216.000 x 136.080 um (29,393 um2). Later RTL changes, each with its reason from a report: the training queue's read
-select (f19a3a7, sign-off's worst setup path of r16) and the clock root cells (f19a3a7, the review of the
-clock root).
+select (f19a3a7, sign-off's worst setup path of r16) and the clock root cells (f19a3a7, the review of the clock
+root).
 
 Open:
 
-- Detailed routing to zero violations, and with it sign-off's routing, drc and lvs checks. With the placement density
-  of 0.52, shared balancing delays and the default rule on every clock net, the route stood at 124 violations after
-  its sixteenth iteration, nearly all at the top of the lane 5 column (r23). Stacking fewer straps to the rails there
-  and padding many-pin cells were routed and dropped: both routed worse (r24). The spots that stay are the alias
-  window's select logic at the top of the lane 4 and 5 columns and the reference-count decode.
-- The alias window still lies in the strip over the memory columns, where the plan keeps the index logic; a region
-  of its own beside the alias logic made the global route overflow (r23).
-- The ECO stage is not shown to complete or to close timing: its route reroutes every net, as the route stage does,
-  and so ends where that route ends, and the repair before it was undone by the new wires (-94.5 ps of setup after
-  the route of eco3, r25). Its current form, with a full global route, followed the route stage's counts (196 violations after
-  iteration 14) but lost the repair too: -78.4 ps of setup and -21.2 ps of hold after the route (eco4, r25).
-- drc: the default sample of 62 windows finds no marker on the r24 GDS, but two other draws (`--seed 2` and `3`)
-  find 3 and 8 markers in M2.S.6, M3.S.1 and M3.S.6, all on the router's unfinished spots at the top of the lane 4
-  and 5 columns (r24).
-- Timing and electrical: on the r24 database, which did not go through the timing ECO, sign-off finds -97.3 ps of
-  setup at SS (178 endpoints, worst from u_alias.s5_target to u_alias.ali_preg), hold down to -10.3 ps (shift, SS; 24
-  endpoints miss at FF), 4,340 pins over the slew limit at SS and 5 drivers over the capacitance limit. The ECO's
-  repair on extracted parasitics is the flow's answer to all four and has not yet reached sign-off. Port buffers
-  now pass.
-- Clock slew at TT: 76.5 ps at 9 of 8,396 clock pins on one leaf net of the training queue (r24). The tree stage's
-  placement estimate read 37.7 ps for that net, within 2% of the routed slew on most of the 1,421 clock nets but not
-  on this one. The ECO now splits every leaf net over 55 ps at TT on extracted parasitics (49 buffers on 7 nets of
-  the r24 database, r25); sign-off has not yet read a database with the split.
-- The reference-count decode is the densest wiring on the die at ordinary cell density (r19); padding it in global
-  placement changed no congestion figure (r20) and was not kept.
-- The hand-off timing models agree with the netlist and its parasitics within 0.01 ps from port to register, but
-  differ by 16.7 / 19.3 / 20.6 ps (SS / TT / FF) at register-to-port setup, worst at scan_out[14], on the r24
-  database, over the 5 ps bound of `make views-check`; the abstract, GDS and SDC read-backs pass. The cause is the
-  chain's output buffer, which stood at the chain's last register and drove about 200 um to its port (422 ps of
-  slew); it now stands at its port (b780e69, r25), on placements made from that commit on.
-- Release 1.0: it needs `make signoff` from an empty build folder on the release commit and a `--release` run.
+- Routing (C4): every route since r23 stops in the same spots at the top of the lane 5 column, now also the lane 4
+  column, among the alias window's many-pin select cells in the strip over the memory columns (r23, r24, r25, r26).
+  Three different changes were routed and dropped: a region for the alias window (r23), fewer rail stacks under the
+  column straps, and padding of many-pin cells (r24). Best figure: 129 violations (r24); r26 stands at 161.
+- C1: no route has run to its end. The flow's route and the ECO's route have no iteration limit; the routes of the
+  records were stopped by a probe's limit of 14 iterations.
+- Timing (C2): the ECO repairs on extracted parasitics with global-route estimates for the nets it changes (r26), but
+  then routes every net again, which moves the parasitics of the nets it left alone: +10.0 ps of setup before its
+  route, -56.7 ps after it. The clock tree reaches the ungated alias registers about 100 ps after the gated result
+  registers that they feed (r26); the tree stage has not been changed for it.
+- Electrical: 626 slew and 3 capacitance misses at SS, the same cause as the timing misses (r26).
+- drc: one marker in the default sample, at the lane 4 spot (r26); two other draws on r24 found 3 and 8, all at the
+  router's spots.
+- Release 1.0 (see Status).
+
+How the closure went, run by run, is in [runs/index.rst](runs/index.rst).
 
 ## Tools
 
