@@ -17,12 +17,10 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # partial parasitics), and its route -78.4 ps (r26). Setup is repaired to a margin of 10 ps for the difference
 # between the estimate and the wires of the new route.
 #
-# The detailed router does not take up a routed database and route only what the repair changed. Its first three
-# iterations keep every net that has wires and route the others; a later iteration that ripped up a kept net near a
-# violation stopped with DRT-1231, a pin without an access point (u_alias.s5_target[7]/SE on the r24 database, in
-# the ECO and in a probe that rerouted only the nets at the route's violations). With that net's wires taken away as
-# well, the ECO's route stood at 34,061 violations after its sixth iteration, falling by 2% an iteration (r25). So
-# every net is routed again, as in the route stages.
+# The repair and the route after it move every net's wires, so two touch-up rounds follow, each a repair on the
+# extraction of the wires as drawn and a route of only the nets that it changes, every other wire kept. In r25 an
+# incremental route of 2,224 changed nets stopped with DRT-1231 (a pin without an access point, on a net that had
+# kept its wires); a round that stops so is run again with that net rerouted too.
 
 # steps
 # Each step is a session of its own (ECO_STEP). Extraction never shares a session with the detailed router: after
@@ -37,14 +35,29 @@ if {$step eq "all"} {
     extract func  7_route.odb          7_2_eco_before
     repair  func  7_route.odb          7_2_eco_func.odb
     repair  shift 7_2_eco_func.odb     7_2_eco_repaired.odb
-    route   func  7_2_eco_repaired.odb 7_2_eco.odb
+    route   func  7_2_eco_repaired.odb 7_2_eco_routed.odb
+    extract func  7_2_eco_routed.odb   7_2_eco_routed
+    touchup func  7_2_eco_routed.odb   7_2_eco_touched.odb
+    extract func  7_2_eco_touched.odb  7_2_eco_touched
+    touchup func  7_2_eco_touched.odb  7_2_eco.odb
     extract func  7_2_eco.odb          7_2_eco_after
     report  shift 7_2_eco.odb          7_2_eco_after
   } {
-    exec env ECO_STEP=$step ECO_MODE=$mode ECO_INPUT=$input ECO_OUTPUT=$output \
-      openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+    # A touch-up route that stops with DRT-1231 is run again with that pin's net rerouted too (ECO_REROUTE).
+    file delete -force $build_dir/7_2_eco_reroute.nets
+    for {set attempt 1} {1} {incr attempt} {
+      set failed [catch {exec env ECO_STEP=$step ECO_MODE=$mode ECO_INPUT=$input ECO_OUTPUT=$output \
+        openroad -exit -no_init -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr} message]
+      if {!$failed} {
+        break
+      }
+      if {$step ne "touchup" || $attempt == 3 || ![file exists $build_dir/7_2_eco_reroute.nets]} {
+        error $message
+      }
+    }
   }
-  file delete $build_dir/7_2_eco_func.odb $build_dir/7_2_eco_repaired.odb $build_dir/7_2_eco_func.nets
+  file delete $build_dir/7_2_eco_func.odb $build_dir/7_2_eco_repaired.odb $build_dir/7_2_eco_func.nets \
+    $build_dir/7_2_eco_routed.odb $build_dir/7_2_eco_touched.odb $build_dir/7_2_eco_reroute.nets
   exit
 }
 set mode $::env(ECO_MODE)
@@ -87,13 +100,185 @@ if {$step eq "extract" || $step eq "report"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$output.spef
   }
-  set label [expr {$output eq "7_2_eco_after" ? "after" : "before"}]
+  set label [string range $output 8 end]
   figures "$mode $label"
   paths eco_${mode}_$label
   exit
 }
 
 set block [ord::get_db_block]
+# the pins of a net, by cell and pin name
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort $pins]
+}
+
+# slew, capacitance and fanout
+# test_mode crosses the block from its port on the west edge to the root mux under clk. The resizer leaves a net
+# under case analysis alone and cannot buffer ahead of a dont_touch pin, so both are lifted while the nets are
+# repaired, and the root cells must come out unchanged.
+proc repair_electrical {} {
+  set clock_root_cells [get_cells u_clkmux.*]
+  set root_masters [lmap cell $clock_root_cells {get_property $cell ref_name}]
+  unset_dont_touch $clock_root_cells
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  set_dont_touch $clock_root_cells
+  if {[lmap cell $clock_root_cells {get_property $cell ref_name}] ne $root_masters} {
+    utl::error RSZ 901 "repair_design resized a clock root cell"
+  }
+}
+
+# hold repair
+# Hold buffers are RVT, as in the clock tree stage.
+proc repair_hold {} {
+  upvar #0 dont_use dont_use
+  set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL */HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
+  set_dont_use $fast_buffers
+  repair_timing -hold -hold_margin 5
+  unset_dont_use $fast_buffers
+  set_dont_use $dont_use
+}
+
+# legalization of the new and resized cells
+# Every other cell is locked meanwhile, so that only those move.
+proc legalize_changed {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# the router's count, antennas, fill and supplies after a detailed route, then the database
+proc close_route {drc_report label} {
+  upvar #0 report report report_dir report_dir fill_cells fill_cells build_dir build_dir output output
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  set antenna_count [check_antennas -report_file $report_dir/eco_antenna.rpt]
+  if {![string is integer -strict $antenna_count] || $antenna_count != 0} {
+    utl::error ANT 901 "antenna check gave '$antenna_count'"
+  }
+  set handle [open $report a]
+  puts $handle "$label $violations"
+  close $handle
+  filler_placement $fill_cells
+  check_placement
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  write_db $build_dir/$output
+  exit
+}
+
+if {$step eq "touchup"} {
+  # touch-up on the routed wires
+  # The full route moves the parasitics of every net, also of those that the repair left alone: e5 read +10.0 ps of
+  # setup before its route and -56.7 ps after it (r26). This round repairs on the extraction of that route and
+  # routes only the nets that it changes, with every other wire kept. The resizer times a changed net by a Steiner
+  # estimate: on a routed design repair_timing would take the global router as its source, which has no route for
+  # a net with wires (RSZ-0074), so the routed-design test is set aside while it runs.
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/[file rootname $::env(ECO_INPUT)].spef
+  }
+  figures "$mode touch-up start"
+  remove_fillers
+  proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  source [file dirname [info script]]/grt_settings.tcl
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  rename design_is_routed design_is_routed_kept
+  proc design_is_routed {args} {
+    return 0
+  }
+  repair_electrical
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  repair_hold
+  rename design_is_routed {}
+  rename design_is_routed_kept design_is_routed
+  figures "$mode touch-up repaired, before routing"
+
+  # Changed cells are legalized with every other cell locked; the nets on their pins, and the nets named by an
+  # earlier attempt that stopped with DRT-1231, lose their wires and are routed again from incremental guides.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+      dict set changed $name 1
+    }
+  }
+  legalize_changed $changed
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set touched $name $net
+    }
+  }
+  foreach name [dict keys $changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set reroute_file $build_dir/7_2_eco_reroute.nets
+  if {[file exists $reroute_file]} {
+    set handle [open $reroute_file]
+    foreach name [split [string trim [read $handle]] \n] {
+      dict set touched $name [$block findNet $name]
+    }
+    close $handle
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set handle [open $report a]
+  puts $handle "$mode touch-up cells added or changed [dict size $changed], nets rerouted [dict size $touched]"
+  close $handle
+  global_route -end_incremental -congestion_report_file $report_dir/eco_touchup_congestion.rpt
+  set drc_report $report_dir/eco_touchup_drc.rpt
+  file delete -force {*}[glob -nocomplain $drc_report*]
+  if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1} message]} {
+    if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm ne "NULL"} {
+        set handle [open $reroute_file a]
+        puts $handle [[$iterm getNet] getName]
+        close $handle
+      }
+    }
+    error $message
+  }
+  close_route $drc_report "touch-up router violations"
+}
 if {$step eq "route"} {
   # route
   # Every signal net loses its wires and is routed again, globally with the route stage's settings and then in
@@ -112,23 +297,7 @@ if {$step eq "route"} {
   set drc_report $report_dir/eco_route_drc.rpt
   file delete -force {*}[glob -nocomplain $drc_report*]
   detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-  set antenna_count [check_antennas -report_file $report_dir/eco_antenna.rpt]
-  if {![string is integer -strict $antenna_count] || $antenna_count != 0} {
-    utl::error ANT 901 "antenna check gave '$antenna_count'"
-  }
-  set handle [open $report a]
-  puts $handle "router violations $violations"
-  close $handle
-  filler_placement $fill_cells
-  check_placement
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-  global_connect
-  write_db $build_dir/$output
-  exit
+  close_route $drc_report "router violations"
 }
 # wires
 # The global router leaves out every net that has wires (no net routed on the routed database), so the repair
@@ -158,10 +327,6 @@ proc footprint {master} {
     lappend shape [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
   return $shape
-}
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  return [lsort $pins]
 }
 set before {}
 foreach inst [$block getInsts] {
@@ -234,28 +399,11 @@ figures "$mode at the start of the repair"
 
 # repair
 # Buffer removal is skipped, because a net merged by it has no new or moved cell that would mark it for routing.
-# Hold buffers are RVT, as in the clock tree stage.
 if {$mode eq "func"} {
-  # test_mode crosses the block from its port on the west edge to the root mux under clk. The resizer leaves a
-  # net under case analysis alone and cannot buffer ahead of a dont_touch pin, so both are lifted while the nets
-  # are repaired, and the root cells must come out unchanged.
-  set clock_root_cells [get_cells u_clkmux.*]
-  set root_masters [lmap cell $clock_root_cells {get_property $cell ref_name}]
-  unset_dont_touch $clock_root_cells
-  unset_case_analysis [get_ports test_mode]
-  repair_design
-  set_case_analysis 0 [get_ports test_mode]
-  set_dont_touch $clock_root_cells
-  if {[lmap cell $clock_root_cells {get_property $cell ref_name}] ne $root_masters} {
-    utl::error RSZ 901 "repair_design resized a clock root cell"
-  }
+  repair_electrical
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 }
-set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL */HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
-set_dont_use $fast_buffers
-repair_timing -hold -hold_margin 5
-unset_dont_use $fast_buffers
-set_dont_use $dont_use
+repair_hold
 
 figures "$mode repaired, before routing"
 report_parasitic_annotation
@@ -283,19 +431,7 @@ puts $handle "$mode cells added or changed in footprint [llength $changed]"
 close $handle
 
 if {[llength $changed] || [dict size $touched]} {
-  # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_changed $changed_names
 
   # nets of the changed cells
   foreach inst $changed {

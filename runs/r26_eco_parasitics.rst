@@ -97,3 +97,60 @@ the clock tree stage, which has not been changed in this pass.
 Where the router stops: of e5's 161 violations, 86 lie at the top of the lane 5 column (x 84 to 96 um, y 115 to
 132 um), 57 at the top of the lane 4 column (x 64 to 76 um), 12 in the training queue (x 140 to 165 um, y 45 to
 65 um) and 6 elsewhere. The lane 5 spot is the one of r23, r24 and b1; the lane 4 spot had 4 of r24's 129.
+
+Touch-up rounds on the routed wires (T2, T3)
+--------------------------------------------
+
+Since the full route moves every net, a second round should repair on the extraction of that route and route only
+what it changes. Two obstacles were met first. ``repair_timing`` on a routed design takes the global router as its
+parasitics source, and the router has no route for a net that has wires::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_076519_/Y' and net '_021497_' at grid
+   (161595, 57285): found route to 1 pins, expected 4
+
+So the round sets the source to placement estimates (Steiner trees) and sets the routed-design test aside while the
+resizer runs. The changed cells are legalized with every other cell locked, the nets on their pins lose their wires,
+``global_route -start_incremental`` and ``-end_incremental`` give those nets guides, and the detailed router runs on
+the database with every other wire in place. DRT-1231, which stopped the ECO's incremental routes of r25, did not
+come.
+
+T2, on e5's routed database and its extraction (4 threads, probe limit of 12 iterations)::
+
+   start                      setup -56.7 ps   hold -5.8 ps   setup tns -2574.4 ps
+   repaired, before routing   setup +5.2 ps    hold +5.0 ps   22 buffers, 131 resized, 37 pin swaps, 85 hold buffers
+   changed                    237 cells, 718 nets rerouted
+   route                      7,542  1,215  813  219  146  122  92  69  67  67  57  48  48    (28 min)
+   extracted after the route  setup -210.6 ps  hold +4.9 ps  setup tns -7617.8 ps
+
+The router took the 161 violations of e5 down to 48 (24 at the top of the lane 5 column, 11 in the training queue,
+9 at the top of the lane 4 column, 4 elsewhere), since its later iterations rip up and reroute the nets at each
+violation. That is also why setup fell: among the nets it rerouted was ``_026113_``, from ``_081171_`` (AND5x1)
+to ``_081206_``, neither of which the repair had moved, and its new wire is about eight times as long, 31.6 fF with
+363 ps of slew. The cells that the repair resized moved 0.9 um at most.
+
+T3 is the same round on T2's database and extraction, with ``repair_design`` ahead of the timing repair (8 threads)::
+
+   start                      setup -210.6 ps  hold +4.9 ps
+   repair_design              133 slew and 3 capacitance misses; 158 buffers in 134 nets; hold then -21.3 ps
+   repaired, before routing   setup +5.2 ps    hold +5.1 ps   16 buffers, 73 resized, 33 pin swaps, 64 hold buffers
+   changed                    313 cells, 687 nets rerouted
+
+The route stage without a limit (L)
+-----------------------------------
+
+The flow's route stage, which has no iteration limit (the router's default of 64 iterations), ran on b1's global
+route with 8 threads beside e5. Its first 15 iterations repeated b1's counts exactly, as a run at a fixed thread
+count should. Counts and times of the later iterations (``DRT-0199`` and ``DRT-0267``)::
+
+   iteration     12     13     14     15      16      17      18      19
+   violations    194    193    183    176     176     1,001   709     649
+   elapsed       4:54   3:47   9:08   16:04   13:51   3:01    28:17   26:58
+   cpu           6:44   7:28   12:05  16:58   18:39   6:53    28:52   27:22
+
+From iteration 15 on, cpu time equals elapsed time: the work lies in the few spots that are left, and one thread
+does it. Iteration 17, where the router's schedule changes, rose to 1,001 violations, and the next two took 27 and 28
+minutes each. At that pace the 44 iterations that remained would take about 20 hours, so the route was stopped
+in iteration 20, after 3 hours 8 minutes. The unlimited route therefore cannot end within a working
+session on this placement, and no route of this design has ended. The flow keeps no limit, since none can yet be set
+from a route that ended, and the records' routes use the probe's limit of 14; the counts above change by a few
+percent an iteration after it, until iteration 17.
