@@ -5,9 +5,10 @@ SHELL := /bin/bash
 THREADS ?= 8
 PYTHON_EXE ?= python3
 WIN_DEPTH ?=
+ECO_TOUCHUP_ROUNDS ?= 0
 PLATFORM_DIR := build/platform
 BUILD_DIR := build/rep
-export PLATFORM_DIR BUILD_DIR THREADS WIN_DEPTH PYTHON_EXE
+export PLATFORM_DIR BUILD_DIR THREADS WIN_DEPTH PYTHON_EXE ECO_TOUCHUP_ROUNDS
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
@@ -151,7 +152,7 @@ $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route.stamp
 eco: $(BUILD_DIR)/7_2_eco.odb
 
 $(STAMP_DIR)/eco.stamp: FORCE $(BUILD_DIR)/7_route.odb
-	$(STAMP) flow/eco.tcl flow/spef_merge.py flow/grt_settings.tcl flow/leaf_split.tcl flow/corners.tcl $(CONSTRAINTS) $(PLATFORM_FILES) $(BUILD_DIR)/7_route.odb
+	$(STAMP) ECO_TOUCHUP_ROUNDS=$(ECO_TOUCHUP_ROUNDS) flow/eco.tcl flow/spef_merge.py flow/grt_settings.tcl flow/leaf_split.tcl flow/corners.tcl $(CONSTRAINTS) $(PLATFORM_FILES) $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco.stamp
 	$(call run,7_2_eco,$(OPENROAD) flow/eco.tcl)

@@ -17,8 +17,8 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # partial parasitics), and its route -78.4 ps (r26). Setup is repaired to a margin of 10 ps for the difference
 # between the estimate and the wires of the new route.
 #
-# The repair and the route after it move every net's wires, so two touch-up rounds follow, each a repair on the
-# extraction of the wires as drawn and a route of only the nets that it changes, every other wire kept. In r25 an
+# The repair and the route after it move every net's wires. A touch-up round repairs on the extraction of the wires
+# as drawn and routes only the nets that it changes, every other wire kept. In r25 an
 # incremental route of 2,224 changed nets stopped with DRT-1231 (a pin without an access point, on a net that had
 # kept its wires); a round that stops so is run again with that net rerouted too.
 
@@ -31,18 +31,25 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 set report $report_dir/eco.rpt
 if {$step eq "all"} {
   file delete -force $report
-  foreach {step mode input output} {
+  # touch-up rounds
+  # None by default: on e5 the rounds took the router from 161 violations to 48 and then 3, but each lengthened
+  # other critical nets through the congested spots, and setup went from -56.7 ps to -210.6, -408.8 and -451.5 ps
+  # (r26). ECO_TOUCHUP_ROUNDS sets their number.
+  set rounds [expr {[info exists ::env(ECO_TOUCHUP_ROUNDS)] ? $::env(ECO_TOUCHUP_ROUNDS) : 0}]
+  set steps {
     extract func  7_route.odb          7_2_eco_before
     repair  func  7_route.odb          7_2_eco_func.odb
     repair  shift 7_2_eco_func.odb     7_2_eco_repaired.odb
-    route   func  7_2_eco_repaired.odb 7_2_eco_routed.odb
-    extract func  7_2_eco_routed.odb   7_2_eco_routed
-    touchup func  7_2_eco_routed.odb   7_2_eco_touched.odb
-    extract func  7_2_eco_touched.odb  7_2_eco_touched
-    touchup func  7_2_eco_touched.odb  7_2_eco.odb
-    extract func  7_2_eco.odb          7_2_eco_after
-    report  shift 7_2_eco.odb          7_2_eco_after
-  } {
+  }
+  set routed 7_2_eco_routed
+  lappend steps route func 7_2_eco_repaired.odb [expr {$rounds ? "$routed.odb" : "7_2_eco.odb"}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set touched [expr {$round == $rounds ? "7_2_eco" : "7_2_eco_touched$round"}]
+    lappend steps extract func $routed.odb $routed touchup func $routed.odb $touched.odb
+    set routed $touched
+  }
+  lappend steps extract func 7_2_eco.odb 7_2_eco_after report shift 7_2_eco.odb 7_2_eco_after
+  foreach {step mode input output} $steps {
     # A touch-up route that stops with DRT-1231 is run again with that pin's net rerouted too (ECO_REROUTE).
     file delete -force $build_dir/7_2_eco_reroute.nets
     for {set attempt 1} {1} {incr attempt} {
@@ -57,7 +64,7 @@ if {$step eq "all"} {
     }
   }
   file delete $build_dir/7_2_eco_func.odb $build_dir/7_2_eco_repaired.odb $build_dir/7_2_eco_func.nets \
-    $build_dir/7_2_eco_routed.odb $build_dir/7_2_eco_touched.odb $build_dir/7_2_eco_reroute.nets
+    $build_dir/7_2_eco_routed.odb $build_dir/7_2_eco_reroute.nets {*}[glob -nocomplain $build_dir/7_2_eco_touched*.odb]
   exit
 }
 set mode $::env(ECO_MODE)

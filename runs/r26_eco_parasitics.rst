@@ -134,6 +134,34 @@ T3 is the same round on T2's database and extraction, with ``repair_design`` ahe
    repair_design              133 slew and 3 capacitance misses; 158 buffers in 134 nets; hold then -21.3 ps
    repaired, before routing   setup +5.2 ps    hold +5.1 ps   16 buffers, 73 resized, 33 pin swaps, 64 hold buffers
    changed                    313 cells, 687 nets rerouted
+   route                      10,865  1,105  710  163  97  66  58  58  7  5  5  3  3
+   extracted after the route  setup -408.8 ps  hold +1.0 ps  setup tns -17481.1 ps
+
+The router is left with 3 violations, but setup is worse again, for the same reason. The worst path now runs through
+``_021132_``, the output of ``_076154_`` (OR3x2), which the setup repair gave a clone as its fourteenth load: rerouted
+from incremental guides it is about three times as long as in e5, 54 fF with 352 ps of slew, and the clone behind it
+takes 442 ps. The wire lengths of the nets named above, as the database counts them::
+
+   net (driver)                e5     T2      T3
+   _021132_ (_076154_, OR3x2)  891    891     2,638
+   _022517_ (_077540_, AND5)   262    1,429   1,456
+   _026113_ (_081171_, AND5)   235    2,011   1,437
+
+T4, a third round on T3's database (8 threads)::
+
+   start                      setup -408.8 ps  hold +1.0 ps
+   repair_design              setup then -167.3 ps, hold -3.6 ps
+   repaired, before routing   setup +5.0 ps    hold +5.0 ps   88 cells changed, 312 nets rerouted
+   route                      4,095  435  261  52  37  32  32  3  3  3  3  3
+   extracted after the route  setup -451.5 ps  hold +4.9 ps  setup tns -17100.9 ps
+
+Its worst path is again in the alias select cone (``u_alias.s5_target[46]`` to ``u_alias.ali_preg[42]``), now
+through a NOR2x1 of 420 ps and a NAND2x2 driving 33.5 fF.
+
+Each round mends the paths that it repairs and lengthens others: the incremental global route gives the rerouted
+nets guides around the congested spots, the detailed router follows them, and its later iterations reroute nets at
+every violation that is left. The rounds bring the routing close to clean (3 violations), and the timing further from
+it.
 
 The route stage without a limit (L)
 -----------------------------------
@@ -154,3 +182,14 @@ in iteration 20, after 3 hours 8 minutes. The unlimited route therefore cannot e
 session on this placement, and no route of this design has ended. The flow keeps no limit, since none can yet be set
 from a route that ended, and the records' routes use the probe's limit of 14; the counts above change by a few
 percent an iteration after it, until iteration 17.
+
+Outcome
+-------
+
+The ECO stage keeps the repair with global-route estimates and its full route (3459d86); that is what r26 signed
+off. The touch-up rounds stay in the stage but are off by default (``ECO_TOUCHUP_ROUNDS``, 0), since each round
+traded setup for routing. What is left for timing is a route that does not lengthen the alias select cone's nets
+through the spots at the top of the lane 4 and 5 columns, and the clock skew between the ungated and gated alias
+registers. Not tried: guides without capacities for the touch-up's nets, or a limit on how far the router may
+detour them. The touch-up databases were not signed off except for routing, lvs and drc of T4 (below).
+

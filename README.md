@@ -105,10 +105,15 @@ Open:
   Three different changes were routed and dropped: a region for the alias window (r23), fewer rail stacks under the
   column straps, and padding of many-pin cells (r24). Best figure: 129 violations (r24); r26 stands at 161.
 - C1: no route has run to its end. The flow's route and the ECO's route have no iteration limit; the routes of the
-  records were stopped by a probe's limit of 14 iterations.
+  records were stopped by a probe's limit of 14 iterations. Without a limit, the route of b1's global route took
+  27 to 28 minutes an iteration on one thread from iteration 18 on, at 649 to 1,001 violations, and was stopped in
+  iteration 20 after 3 hours 8 minutes; the 44 iterations left would take about 20 hours (r26).
 - Timing (C2): the ECO repairs on extracted parasitics with global-route estimates for the nets it changes (r26), but
   then routes every net again, which moves the parasitics of the nets it left alone: +10.0 ps of setup before its
-  route, -56.7 ps after it. The clock tree reaches the ungated alias registers about 100 ps after the gated result
+  route, -56.7 ps after it. Touch-up rounds that repair on the extraction and reroute only what they change took the
+  router from 161 violations to 48 and then 3, but lengthened other nets of the alias select cone through the
+  congested spots, and setup fell to -210.6, -408.8 and -451.5 ps (r26); they are off by default
+  (`ECO_TOUCHUP_ROUNDS`). The clock tree reaches the ungated alias registers about 100 ps after the gated result
   registers that they feed (r26); the tree stage has not been changed for it.
 - Electrical: 626 slew and 3 capacitance misses at SS, the same cause as the timing misses (r26).
 - drc: one marker in the default sample, at the lane 4 spot (r26); two other draws on r24 found 3 and 8, all at the
@@ -138,13 +143,16 @@ scan stitching, `signoff run --early` on the placed database, the floorplan, sca
 checks, the four-state reset simulation (each check also run on a damaged copy, where it must fail) and the
 window-depth runs at 32 and 96. It runs with an empty `HOME`. From an empty `build/` in a fresh checkout with `THREADS=4` it
 passed all 18 steps in 17 minutes at commit 3dccbc0, again at 353d140, 55873e0, ea4fd07, 0c04fc1, 33ae756, d7dc9db,
-e3f7831 and f625771 (11 minutes at f625771).
+e3f7831, f625771 and 9e8c37f (11 minutes at 9e8c37f).
 
 The whole flow, from RTL to GDS, and the sign-off:
 
     make finish        # synthesis to 8_final.odb and 8_final.gds through the timing ECO, then the views
     make signoff       # the flow, then signoff run and the project's own checks
     make views-check   # reads every view back with the tool that consumes it
+
+The timing ECO runs no touch-up round unless `ECO_TOUCHUP_ROUNDS` asks for some (for example
+`make finish ECO_TOUCHUP_ROUNDS=2`); see record r26 for what they trade.
 
 The views (GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC for `func` and `shift`) are written to
 `build/views` by `make views`, which `make finish` reaches; [REP integration](doc/integration.rst) describes them.
