@@ -67,8 +67,10 @@ r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          16
 * `r25 <r25_eco_route.rst>`_ the timing ECO's route: DRT-1231 on a routed database, every net routed again; clock
   leaves split on extracted slews; scan output buffers at their ports
 * `r26 <r26_eco_parasitics.rst>`_ the ECO's repair with global-route estimates on the nets it changes, its sign-off
-  (setup -56.7 ps, clock slew and timing models mended)
+  (setup -56.7 ps, clock slew and timing models mended), touch-up rounds on the routed wires (161 violations to 3,
+  setup to -451.5 ps), and the route stage without a limit (stopped after 3 h 8 min)
 
 ``signoff.csv`` holds the sign-off figures of the last whole run (r26). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
-``make views-check``) on those designs; ``r26_signoff.txt`` is the summary of r26's sign-off run.
+``make views-check``) on those designs; ``r26_signoff.txt`` is the summary of r26's sign-off run, and ``r26_t4_layout.txt`` that of the routing, lvs and drc
+checks on the touch-up database T4.

@@ -191,5 +191,9 @@ off. The touch-up rounds stay in the stage but are off by default (``ECO_TOUCHUP
 traded setup for routing. What is left for timing is a route that does not lengthen the alias select cone's nets
 through the spots at the top of the lane 4 and 5 columns, and the clock skew between the ungated and gated alias
 registers. Not tried: guides without capacities for the touch-up's nets, or a limit on how far the router may
-detour them. The touch-up databases were not signed off except for routing, lvs and drc of T4 (below).
+detour them. The touch-up databases were not signed off in whole. On T4's database, finished by the flow's finish script,
+``signoff run --only routing,lvs,drc`` (``runs/r26_t4_layout.txt``) found 3 router violations (two M3 shorts to
+a VSS strap at x 88.8 um, y 123.7 and 128.0 um, at the top of the lane 5 column, and one M3 spacing), 1 lvs short
+(VSS to two signal nets, the same place) and no drc marker in the default sample. Timing, electrical and the rest
+were not run on it.
 
