@@ -73,4 +73,4 @@ r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          16
 ``signoff.csv`` holds the sign-off figures of the last whole run (r26). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
 ``make views-check``) on those designs; ``r26_signoff.txt`` is the summary of r26's sign-off run, and ``r26_t4_layout.txt`` that of the routing, lvs and drc
-checks on the touch-up database T4.
+checks on the touch-up database T4; ``r26_drc_seeds.txt`` holds two other drc draws on r26.

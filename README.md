@@ -116,8 +116,8 @@ Open:
   (`ECO_TOUCHUP_ROUNDS`). The clock tree reaches the ungated alias registers about 100 ps after the gated result
   registers that they feed (r26); the tree stage has not been changed for it.
 - Electrical: 626 slew and 3 capacitance misses at SS, the same cause as the timing misses (r26).
-- drc: one marker in the default sample, at the lane 4 spot (r26); two other draws on r24 found 3 and 8, all at the
-  router's spots.
+- drc: one marker in the default sample, at the lane 4 spot; two other draws (`--seed 2` and `3`) found 15 and 4,
+  all at the router's spots (r26, [runs/r26_drc_seeds.txt](runs/r26_drc_seeds.txt)).
 - Release 1.0 (see Status).
 
 How the closure went, run by run, is in [runs/index.rst](runs/index.rst).
@@ -143,7 +143,7 @@ scan stitching, `signoff run --early` on the placed database, the floorplan, sca
 checks, the four-state reset simulation (each check also run on a damaged copy, where it must fail) and the
 window-depth runs at 32 and 96. It runs with an empty `HOME`. From an empty `build/` in a fresh checkout with `THREADS=4` it
 passed all 18 steps in 17 minutes at commit 3dccbc0, again at 353d140, 55873e0, ea4fd07, 0c04fc1, 33ae756, d7dc9db,
-e3f7831, f625771 and 9e8c37f (11 minutes at 9e8c37f).
+e3f7831, f625771, 9e8c37f and 55d820f (11 minutes at 55d820f).
 
 The whole flow, from RTL to GDS, and the sign-off:
 
