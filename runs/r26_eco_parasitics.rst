@@ -158,6 +158,19 @@ T4, a third round on T3's database (8 threads)::
 Its worst path is again in the alias select cone (``u_alias.s5_target[46]`` to ``u_alias.ali_preg[42]``), now
 through a NOR2x1 of 420 ps and a NAND2x2 driving 33.5 fF.
 
+T5 is one round on e5 (with ``repair_design``, 12 threads) whose rerouted nets get guides from an incremental
+global route without capacities (``global_route -end_incremental -infinite_cap``), so that they are not sent round
+the congested spots::
+
+   start                      setup -56.7 ps   hold -5.8 ps
+   repaired, before routing   setup +5.2 ps    hold +5.0 ps   451 cells changed, 1,052 nets rerouted
+   route                      12,793  1,510  1,024  293  158  107  59  53  53  23  16  16  7
+   extracted after the route  setup -175.7 ps  hold +0.4 ps  setup tns -8497.5 ps
+
+It ends nearer clean than T2 (7 violations against 48) and with less setup lost (-175.7 against -210.6 ps), but
+its worst path is the same cone again, ``u_alias.s5_valid`` to ``u_alias.ali_preg[34]``, through an AND4x2 driving
+35.4 fF and a NAND2x2 driving 25.6 fF with 256 ps of slew. It is not in the flow.
+
 Each round mends the paths that it repairs and lengthens others: the incremental global route gives the rerouted
 nets guides around the congested spots, the detailed router follows them, and its later iterations reroute nets at
 every violation that is left. The rounds bring the routing close to clean (3 violations), and the timing further from
@@ -190,8 +203,10 @@ The ECO stage keeps the repair with global-route estimates and its full route (3
 off. The touch-up rounds stay in the stage but are off by default (``ECO_TOUCHUP_ROUNDS``, 0), since each round
 traded setup for routing. What is left for timing is a route that does not lengthen the alias select cone's nets
 through the spots at the top of the lane 4 and 5 columns, and the clock skew between the ungated and gated alias
-registers. Not tried: guides without capacities for the touch-up's nets, or a limit on how far the router may
-detour them. The touch-up databases were not signed off in whole. On T4's database, finished by the flow's finish script,
+registers. Guides without capacities for the touch-up's nets (T5) lost less setup, but still too much. Not tried:
+a limit on how far the router may detour a net, or a change of the cone's placement or logic.
+
+The touch-up databases were not signed off in whole. On T4's database, finished by the flow's finish script,
 ``signoff run --only routing,lvs,drc`` (``runs/r26_t4_layout.txt``) found 3 router violations (two M3 shorts to
 a VSS strap at x 88.8 um, y 123.7 and 128.0 um, at the top of the lane 5 column, and one M3 spacing), 1 lvs short
 (VSS to two signal nets, the same place) and no drc marker in the default sample. Timing, electrical and the rest

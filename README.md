@@ -112,8 +112,8 @@ Open:
   then routes every net again, which moves the parasitics of the nets it left alone: +10.0 ps of setup before its
   route, -56.7 ps after it. Touch-up rounds that repair on the extraction and reroute only what they change took the
   router from 161 violations to 48 and then 3, but lengthened other nets of the alias select cone through the
-  congested spots, and setup fell to -210.6, -408.8 and -451.5 ps (r26); they are off by default
-  (`ECO_TOUCHUP_ROUNDS`). The clock tree reaches the ungated alias registers about 100 ps after the gated result
+  congested spots, and setup fell to -210.6, -408.8 and -451.5 ps; with guides without capacities one round
+  reached 7 violations at -175.7 ps (r26). The rounds are off by default (`ECO_TOUCHUP_ROUNDS`). The clock tree reaches the ungated alias registers about 100 ps after the gated result
   registers that they feed (r26); the tree stage has not been changed for it.
 - Electrical: 626 slew and 3 capacitance misses at SS, the same cause as the timing misses (r26).
 - drc: one marker in the default sample, at the lane 4 spot; two other draws (`--seed 2` and `3`) found 15 and 4,
