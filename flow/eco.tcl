@@ -72,6 +72,38 @@ set output $::env(ECO_OUTPUT)
 
 # The functional repair also loads the typical corner, whose clock-pin slews decide the leaf split below.
 set corners [expr {$step eq "repair" && $mode eq "func" ? {slow typical fast} : {slow fast}}]
+
+# clock gates in the shift mode
+# The kit's clock gates carry their CLK to GCLK arcs "when (ENA) + (!ENA * SE)". With scan_en held at 1, the timer
+# passed no edge through them, so every register behind a gate went untimed in this mode: the ECO's shift session
+# read +8.9 ps of hold and found no path into u_train.g_entry[1].odd_entry[36] at all, where sign-off, which reads
+# the arcs without the condition, found -11.8 ps there (SS) and 84 endpoints under zero at FF (r26). The shift
+# sessions read copies of the sequential libraries without the condition; in the functional mode scan_en is 0 and
+# the condition reads ENA, so those sessions keep the kit's views.
+if {$mode eq "shift"} {
+  set icg_dir $build_dir/liberty_shift
+  file mkdir $icg_dir
+  foreach key [array names libs] {
+    set patched {}
+    foreach lib $libs($key) {
+      if {[string match *_SEQ_* [file tail $lib]]} {
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        set count [regsub -all -line {^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";[ \t]*$} $text {} text]
+        if {$count != 40} {
+          utl::error STA 901 "[file tail $lib]: $count clock gate arc conditions found, expected 40"
+        }
+        set lib $icg_dir/[file tail $lib]
+        set handle [open $lib w]
+        puts -nonewline $handle $text
+        close $handle
+      }
+      lappend patched $lib
+    }
+    set libs($key) $patched
+  }
+}
 source [file dirname [info script]]/corners.tcl
 
 read_db $build_dir/$::env(ECO_INPUT)
@@ -124,12 +156,16 @@ proc net_pins {net} {
 # test_mode crosses the block from its port on the west edge to the root mux under clk. The resizer leaves a net
 # under case analysis alone and cannot buffer ahead of a dont_touch pin, so both are lifted while the nets are
 # repaired, and the root cells must come out unchanged.
+# The repair reads the extraction of the route before it, and the ECO then routes every net again. All 626 pins
+# over the 320 ps limit after r26's route had been under it on that extraction (191 to 320 ps, median 295 ps), and
+# the new wires raised their slews by 18% at the median (90th percentile 50%). Slew and capacitance are therefore
+# repaired to 20% inside their limits.
 proc repair_electrical {} {
   set clock_root_cells [get_cells u_clkmux.*]
   set root_masters [lmap cell $clock_root_cells {get_property $cell ref_name}]
   unset_dont_touch $clock_root_cells
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports test_mode]
   set_dont_touch $clock_root_cells
   if {[lmap cell $clock_root_cells {get_property $cell ref_name}] ne $root_masters} {
