@@ -6,9 +6,10 @@ THREADS ?= 8
 PYTHON_EXE ?= python3
 WIN_DEPTH ?=
 ECO_TOUCHUP_ROUNDS ?= 0
+DROUTE_END_ITER ?=
 PLATFORM_DIR := build/platform
 BUILD_DIR := build/rep
-export PLATFORM_DIR BUILD_DIR THREADS WIN_DEPTH PYTHON_EXE ECO_TOUCHUP_ROUNDS
+export PLATFORM_DIR BUILD_DIR THREADS WIN_DEPTH PYTHON_EXE ECO_TOUCHUP_ROUNDS DROUTE_END_ITER
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
@@ -143,7 +144,7 @@ $(BUILD_DIR)/7_1_global_route.odb: $(STAMP_DIR)/global_route.stamp
 route: $(BUILD_DIR)/7_route.odb
 
 $(STAMP_DIR)/route.stamp: FORCE $(BUILD_DIR)/7_1_global_route.odb
-	$(STAMP) flow/route.tcl flow/corners.tcl $(CONSTRAINTS) $(PLATFORM_FILES) $(BUILD_DIR)/7_1_global_route.odb
+	$(STAMP) DROUTE_END_ITER=$(DROUTE_END_ITER) flow/route.tcl flow/corners.tcl $(CONSTRAINTS) $(PLATFORM_FILES) $(BUILD_DIR)/7_1_global_route.odb
 
 $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route.stamp
 	$(call run,7_route,$(OPENROAD) flow/route.tcl)
@@ -152,7 +153,7 @@ $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route.stamp
 eco: $(BUILD_DIR)/7_2_eco.odb
 
 $(STAMP_DIR)/eco.stamp: FORCE $(BUILD_DIR)/7_route.odb
-	$(STAMP) ECO_TOUCHUP_ROUNDS=$(ECO_TOUCHUP_ROUNDS) flow/eco.tcl flow/spef_merge.py flow/grt_settings.tcl flow/leaf_split.tcl flow/corners.tcl $(CONSTRAINTS) $(PLATFORM_FILES) $(BUILD_DIR)/7_route.odb
+	$(STAMP) ECO_TOUCHUP_ROUNDS=$(ECO_TOUCHUP_ROUNDS) DROUTE_END_ITER=$(DROUTE_END_ITER) flow/eco.tcl flow/spef_merge.py flow/grt_settings.tcl flow/leaf_split.tcl flow/corners.tcl $(CONSTRAINTS) $(PLATFORM_FILES) $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco.stamp
 	$(call run,7_2_eco,$(OPENROAD) flow/eco.tcl)

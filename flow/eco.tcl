@@ -70,40 +70,15 @@ if {$step eq "all"} {
 set mode $::env(ECO_MODE)
 set output $::env(ECO_OUTPUT)
 
+# iteration limit
+# None by default: the router runs to its own end (64 iterations). DROUTE_END_ITER sets a probe's limit, which the
+# records name where they use one (14 from r22 on), as in the route stage.
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne "" ?
+  [list -droute_end_iter $::env(DROUTE_END_ITER)] : {}}]
+
 # The functional repair also loads the typical corner, whose clock-pin slews decide the leaf split below.
 set corners [expr {$step eq "repair" && $mode eq "func" ? {slow typical fast} : {slow fast}}]
 
-# clock gates in the shift mode
-# The kit's clock gates carry their CLK to GCLK arcs "when (ENA) + (!ENA * SE)". With scan_en held at 1, the timer
-# passed no edge through them, so every register behind a gate went untimed in this mode: the ECO's shift session
-# read +8.9 ps of hold and found no path into u_train.g_entry[1].odd_entry[36] at all, where sign-off, which reads
-# the arcs without the condition, found -11.8 ps there (SS) and 84 endpoints under zero at FF (r26). The shift
-# sessions read copies of the sequential libraries without the condition; in the functional mode scan_en is 0 and
-# the condition reads ENA, so those sessions keep the kit's views.
-if {$mode eq "shift"} {
-  set icg_dir $build_dir/liberty_shift
-  file mkdir $icg_dir
-  foreach key [array names libs] {
-    set patched {}
-    foreach lib $libs($key) {
-      if {[string match *_SEQ_* [file tail $lib]]} {
-        set handle [open $lib]
-        set text [read $handle]
-        close $handle
-        set count [regsub -all -line {^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";[ \t]*$} $text {} text]
-        if {$count != 40} {
-          utl::error STA 901 "[file tail $lib]: $count clock gate arc conditions found, expected 40"
-        }
-        set lib $icg_dir/[file tail $lib]
-        set handle [open $lib w]
-        puts -nonewline $handle $text
-        close $handle
-      }
-      lappend patched $lib
-    }
-    set libs($key) $patched
-  }
-}
 source [file dirname [info script]]/corners.tcl
 
 read_db $build_dir/$::env(ECO_INPUT)
@@ -306,7 +281,7 @@ if {$step eq "touchup"} {
   global_route -end_incremental -congestion_report_file $report_dir/eco_touchup_congestion.rpt
   set drc_report $report_dir/eco_touchup_drc.rpt
   file delete -force {*}[glob -nocomplain $drc_report*]
-  if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$end_iter} message]} {
     if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL"} {
@@ -339,7 +314,7 @@ if {$step eq "route"} {
     "global_route $route_args -congestion_report_file $report_dir/eco_congestion.rpt"
   set drc_report $report_dir/eco_route_drc.rpt
   file delete -force {*}[glob -nocomplain $drc_report*]
-  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$end_iter
   close_route $drc_report "router violations"
 }
 # wires

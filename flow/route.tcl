@@ -20,6 +20,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
+# iteration limit
+# None by default: the router runs to its own end (64 iterations). DROUTE_END_ITER sets a probe's limit, which the
+# records name where they use one (14 from r22 on).
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne "" ?
+  [list -droute_end_iter $::env(DROUTE_END_ITER)] : {}}]
+
 # detailed route
 # Every iteration from the second on writes its violations (route_drc.rpt-N.rpt), so that a route that is stopped
 # still shows where they lie.
@@ -27,7 +33,8 @@ file delete -force {*}[glob -nocomplain $report_dir/route_drc.rpt*]
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -drc_report_iter_step 1 \
-  -verbose 1
+  -verbose 1 \
+  {*}$end_iter
 
 # antennas
 # The kit's technology gives no antenna rules and its library no diode, so the check is run and must find
