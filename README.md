@@ -143,7 +143,7 @@ scan stitching, `signoff run --early` on the placed database, the floorplan, sca
 checks, the four-state reset simulation (each check also run on a damaged copy, where it must fail) and the
 window-depth runs at 32 and 96. It runs with an empty `HOME`. From an empty `build/` in a fresh checkout with `THREADS=4` it
 passed all 18 steps in 17 minutes at commit 3dccbc0, again at 353d140, 55873e0, ea4fd07, 0c04fc1, 33ae756, d7dc9db,
-e3f7831, f625771, 9e8c37f and 55d820f (11 minutes at 55d820f).
+e3f7831, f625771, 9e8c37f, 55d820f and e528873 (11 minutes at 55d820f, 14 at e528873).
 
 The whole flow, from RTL to GDS, and the sign-off:
 
@@ -152,7 +152,9 @@ The whole flow, from RTL to GDS, and the sign-off:
     make views-check   # reads every view back with the tool that consumes it
 
 The timing ECO runs no touch-up round unless `ECO_TOUCHUP_ROUNDS` asks for some (for example
-`make finish ECO_TOUCHUP_ROUNDS=2`); see record r26 for what they trade.
+`make finish ECO_TOUCHUP_ROUNDS=2`); see record r26 for what they trade. The route and the ECO's route run to the
+router's own end unless `DROUTE_END_ITER` sets a probe's limit: the records' routes use 14
+(`make finish THREADS=8 DROUTE_END_ITER=14`), and a database so made is not routed to its end.
 
 The views (GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC for `func` and `shift`) are written to
 `build/views` by `make views`, which `make finish` reaches; [REP integration](doc/integration.rst) describes them.
