@@ -14,7 +14,7 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # makes or changes get a global-route estimate. Without a global route in the session the resizer had no estimate
 # for a changed net (EST-0027, wire load models, of which the kit has none), so a new buffer's net had no wire: the
 # repair read +5.0 ps of setup, the same database with the old parasitics -29.9 ps (2,288 drivers without or with
-# partial parasitics), and its route -78.4 ps (r26). Setup is repaired to a margin of 10 ps for the difference
+# partial parasitics), and its route -78.4 ps (r26). Setup is repaired with a margin (below) for the difference
 # between the estimate and the wires of the new route.
 #
 # The repair and the route after it move every net's wires. A touch-up round repairs on the extraction of the wires
@@ -417,9 +417,11 @@ figures "$mode at the start of the repair"
 
 # repair
 # Buffer removal is skipped, because a net merged by it has no new or moved cell that would mark it for routing.
+# Setup is repaired to a margin of 60 ps, the loss of r26's worst path from the repair (+10.0 ps) to its route
+# (-56.7 ps). On b2 the stage then routed to 32 violations at -58.5 ps, against 146 at -66.0 ps with 10 ps (r27).
 if {$mode eq "func"} {
   repair_electrical
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 60 -repair_tns 100 -skip_buffer_removal
 }
 repair_hold
 
