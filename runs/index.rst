@@ -69,6 +69,9 @@ r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          16
 * `r26 <r26_eco_parasitics.rst>`_ the ECO's repair with global-route estimates on the nets it changes, its sign-off
   (setup -56.7 ps, clock slew and timing models mended), touch-up rounds on the routed wires (161 violations to 3,
   setup to -451.5 ps), and the route stage without a limit (stopped after 3 h 8 min)
+* `r27 <r27_clock_leaves_and_eco_margins.rst>`_ clock arrivals behind the leaf split buffers, two tree changes
+  and placement blockages dropped, the shift mode's clock gates seen in every shift session, the ECO's electrical
+  and setup margins, and the flow rebuilt from committed files (b2, e7b)
 
 ``signoff.csv`` holds the sign-off figures of the last whole run (r26). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
