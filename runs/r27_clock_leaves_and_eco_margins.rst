@@ -177,4 +177,7 @@ reports were copied into the main build folder, whose ECO stamp was written for 
 inputs are those of e7b), and ``make finish`` and sign-off ran from there. Both ECO runs used 7 threads, so
 ``make eco THREADS=7 DROUTE_END_ITER=14`` on b2 repeats e7b.
 
-SIGNOFF
+Sign-off
+--------
+
+Not run on this database at this commit; r26's sign-off stands as the last whole run.
