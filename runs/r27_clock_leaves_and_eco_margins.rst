@@ -180,4 +180,19 @@ inputs are those of e7b), and ``make finish`` and sign-off ran from there. Both 
 Sign-off
 --------
 
-Not run on this database at this commit; r26's sign-off stands as the last whole run.
+``signoff run signoff/rep.toml -j 8 --record`` on e7b's final database (flow of 87645b6; summary in
+``r27_signoff.txt``): ``SIGNOFF FAIL``, since the pending rows of hold, capacitance and drc had nothing left under
+them (removed after the run). Against r26::
+
+   item                           r26                           r27 (e7b)
+   setup, func, SS                -56.7 ps, 111 endpoints       -58.5 ps, 109 endpoints (2.99 ns in all)
+   hold, every mode and corner    -11.8 ps (shift, SS)          passes
+   slew at SS                     626 pins, up to 473 ps        77 pins, up to 523 ps
+   capacitance                    3 drivers                     passes
+   router violations / shorts     161 / 30                      32 / 7
+   lvs shorts                     15                            3
+   drc (default sample)           1 marker                      passes
+
+``make checks`` passed 7 of 7; ``make views-check`` passed 6 of 7: the fast corner's timing model differs from the
+netlist by 5.23 ps at ``ali_meta[7]`` (register to port, setup), over the 5 ps bound (``r27_checks.txt``). That is
+a listed miss of this database; it was not traced.

@@ -19,19 +19,20 @@ plan with its fixes is in [REP design review](doc/design_review.rst). Chip integ
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The last whole sign-off run is r26's, on the
-timing ECO's database of commit 3459d86 (placement of b780e69, routes stopped by a probe's limit of 14 iterations):
-`SIGNOFF FAIL`, 23 checks pass ([runs/r26_signoff.txt](runs/r26_signoff.txt)). What fails is listed in
-[signoff/pending](signoff/pending) with its figure and cause:
+The block is **not signed off**, and release 1.0 has not been made. The last whole sign-off run is r27's, on the
+timing ECO's database of the flow at commit 87645b6, rebuilt from committed files with a probe's route limit of 14
+iterations: `SIGNOFF FAIL` ([runs/r27_signoff.txt](runs/r27_signoff.txt)). Hold, capacitance, drc and clocks pass.
+What fails is listed in [signoff/pending](signoff/pending) with its figure and cause:
 
-- routing, lvs and drc: 161 router violations (30 shorts), 15 shorts in the GDS and one M3 spacing marker, all at
-  the router's unfinished spots at the top of the lane 4 and lane 5 columns and in the training queue;
-- slack: -56.7 ps of setup at SS (111 endpoints) and -11.8 ps of hold (shift, SS);
-- electrical: 626 pins over the slew limit at SS and 3 drivers over the capacitance limit;
-- clocks fails only on a pending row with nothing under it: the clock slew now passes (55.4 ps at TT).
+- routing and lvs: 32 router violations (7 shorts) and 3 shorts in the GDS, at the router's unfinished spot at the
+  top of the lane 4 and lane 5 columns;
+- slack: -58.5 ps of setup at SS (109 endpoints), u_alias.s5_valid to u_alias.ali_preg;
+- electrical: 77 pins over the slew limit at SS.
 
-The project's own checks (`make checks`) passed 7 of 7 and the views' read-back (`make views-check`) 7 of 7 on
-that database ([runs/r26_checks.txt](runs/r26_checks.txt)). The block is one flat level, so the sign-off run's
+The project's own checks (`make checks`) passed 7 of 7 and the views' read-back (`make views-check`) 6 of 7 on
+that database: the fast corner's timing model is 5.23 ps off the netlist at `ali_meta[7]`, over the 5 ps bound
+([runs/r27_checks.txt](runs/r27_checks.txt)). The figures in the table below are still those of r26 where they name
+r26; r27's sign-off figures are in its record and in `runs/signoff.csv`. The block is one flat level, so the sign-off run's
 timing is the flat timing of the design.
 
 Release 1.0 needs `make signoff` from an empty build folder on the release commit, and then
