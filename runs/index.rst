@@ -73,7 +73,7 @@ r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          16
   and placement blockages dropped, the shift mode's clock gates seen in every shift session, the ECO's electrical
   and setup margins, and the flow rebuilt from committed files (b2, e7b)
 
-``signoff.csv`` holds the sign-off figures of the last whole run (r26). It is written by ``signoff run signoff/rep.toml --record`` and
+``signoff.csv`` holds the sign-off figures of the last whole run (r27). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
-``make views-check``) on those designs; ``r26_signoff.txt`` is the summary of r26's sign-off run, and ``r26_t4_layout.txt`` that of the routing, lvs and drc
+``make views-check``) on those designs; ``r26_signoff.txt`` and ``r27_signoff.txt`` are the summaries of those sign-off runs (``r27_checks.txt`` holds r27's ``make checks`` and ``make views-check``), and ``r26_t4_layout.txt`` that of the routing, lvs and drc
 checks on the touch-up database T4; ``r26_drc_seeds.txt`` holds two other drc draws on r26.

@@ -46,7 +46,7 @@ Every figure names the run and the commit of the flow that made it. Sign-off fig
 
 | item | target | measured | run | commit |
 |---|---|---|---|---|
-| clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -56.7 ps setup (SS, 111 endpoints), -11.8 ps hold (shift, SS), -5.8 ps hold (func, FF, 31 endpoints) | r26 | 3459d86 |
+| clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -58.5 ps setup (SS, 109 endpoints); hold passes in both modes at every corner | r27 | 87645b6 |
 | placed setup slack (SS, ideal clock, scan flops, gates, derates) | no worse than -59 ps | -10.7 ps | r18 | 55873e0 |
 | standard cells | 50,000 planned, at most 100,000 | 67,581 after synthesis, 76,073 placed in the final database (3,564 hold buffers) | r26 | 3459d86 |
 | window depth | nearest 50,000 cells in 32 to 96 | 32 (68,286 cells; 83,916 at 64) | r01, r03 | 46b9535 |
@@ -63,12 +63,12 @@ Every figure names the run and the commit of the flow that made it. Sign-off fig
 | starting utilization | 50% | 51.0% of the core at the floorplan (58.6% after the ECO) | r26 | 3459d86 |
 | global route overflow | none | 0 at 47.1% use (the ECO's global route) | r26 | 3459d86 |
 | setup and hold on global-route parasitics | not negative | -4.05 ps setup after sizing, -10.7 ps hold, left to the ECO (b1) | r25 | b780e69 |
-| detailed route violations | none | 161 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 183 | r26 | 3459d86 |
+| detailed route violations | none | 32 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 131 | r27 | 87645b6 |
 | timing models against the netlist | within 5 ps at every port | 3.8 ps at most (register to port, setup; r24: 16.7 ps at scan_out[14]) | r26 (`make views-check`) | 3459d86 |
 | hold buffers | as few as the constraints allow | 3,391 after the tree, 3,564 after the ECO, with 5 ps of margin | r26 | 3459d86 |
 | scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 524 to 525, 8,396 flops; shift simulation of the final netlist: 0 out of order, 0 of 8,420 bits wrong | r26 (`make checks`) | 3459d86 |
 | control outputs after reset | none unknown (four-state simulation) | 0 of 310 cycles on the synthesized and on the final netlist | r26 (`make checks`) | 3459d86 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, lvs, slack and electrical open, drc and clocks fail (see Status) | r26 | 3459d86 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, setup and slew open (see Status) | r27 | 87645b6 |
 
 ## Closed and open
 
