@@ -153,7 +153,7 @@ $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route.stamp
 eco: $(BUILD_DIR)/7_2_eco.odb
 
 $(STAMP_DIR)/eco.stamp: FORCE $(BUILD_DIR)/7_route.odb
-	$(STAMP) ECO_TOUCHUP_ROUNDS=$(ECO_TOUCHUP_ROUNDS) DROUTE_END_ITER=$(DROUTE_END_ITER) flow/eco.tcl flow/spef_merge.py flow/grt_settings.tcl flow/leaf_split.tcl flow/corners.tcl $(CONSTRAINTS) $(PLATFORM_FILES) $(BUILD_DIR)/7_route.odb
+	$(STAMP) ECO_TOUCHUP_ROUNDS=$(ECO_TOUCHUP_ROUNDS) DROUTE_END_ITER=$(DROUTE_END_ITER) flow/eco.tcl flow/spef_merge.py flow/grt_settings.tcl flow/leaf_split.tcl flow/useful_skew.tcl flow/corners.tcl $(CONSTRAINTS) $(PLATFORM_FILES) $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/7_2_eco.odb: $(STAMP_DIR)/eco.stamp
 	$(call run,7_2_eco,$(OPENROAD) flow/eco.tcl)

@@ -377,6 +377,18 @@ if {$mode eq "func"} {
   close $handle
 }
 
+# useful skew at the clock gates whose registers capture setup misses, ahead of the repair
+if {$mode eq "func"} {
+  source [file dirname [info script]]/useful_skew.tcl
+  set skew_lines [useful_skew [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] 45.0 4 3]
+  set handle [open $report a]
+  puts $handle "func useful skew at [llength $skew_lines] clock gates"
+  foreach line $skew_lines {
+    puts $handle "  $line"
+  }
+  close $handle
+}
+
 # parasitics of the repair
 # A global route of the whole design gives every net an estimate and the resizer its source for the nets that it
 # changes. The extracted parasitics then stand on every net, except on those that this session's leaf split or the
