@@ -33,6 +33,7 @@ r23  995f659  detailed route, stopped  -20.1    --       -7.7      0          12
 r24  995f659  GDS, sign-off (no ECO)   -97.3    -7,150   -10.3     0          129      10,992
 r25  b04231a  ECO route, stopped       -78.4    -2,648   -21.2     0          196      --
 r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          161      11,168
+r27  87645b6  ECO, GDS, sign-off       -58.5    -2,994   +0.1      0          32       11,496
 ===  =======  =======================  =======  =======  ========  =========  =======  =======
 
 * `r01 <r01_first_synthesis.rst>`_ first synthesis and the choice of window depth
