@@ -73,6 +73,8 @@ r27  87645b6  ECO, GDS, sign-off       -58.5    -2,994   +0.1      0          32
 * `r27 <r27_clock_leaves_and_eco_margins.rst>`_ clock arrivals behind the leaf split buffers, two tree changes
   and placement blockages dropped, the shift mode's clock gates seen in every shift session, the ECO's electrical
   and setup margins, and the flow rebuilt from committed files (b2, e7b)
+* `r28 <r28_useful_skew.rst>`_ useful skew at the clock gates in the ECO, and the build from an empty folder in a
+  fresh checkout
 
 ``signoff.csv`` holds the sign-off figures of the last whole run (r27). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of

@@ -1,0 +1,47 @@
+Useful skew at the clock gates, and the release build
+=====================================================
+
+r27 signed off the ECO on b2 with setup -58.5 ps at SS (109 endpoints), from ``u_alias.s5_valid`` to
+``u_alias.ali_preg[38]``. The repair had read +11.5 ps at a 60 ps margin: the alias select's logic depth limits
+what sizing can do, and the launch register sits behind a leaf split buffer, later than the gated result registers
+that capture its paths (r26, r27). This pass moves gated groups of registers later where their capture paths
+miss and their launch paths have room, and builds the flow from an empty build folder in a fresh checkout, which is
+the build that release 1.0 is made from.
+
+The change (5fc70ad)
+--------------------
+
+``flow/useful_skew.tcl``, called by the ECO's functional repair after the clock leaf split and ahead of the
+parasitics of the repair: for each clock gate whose registers capture a setup miss, in order of the worst, a
+BUFx4 (LVT, as the tree) goes ahead of the gate's CLK pin, then another, up to four a gate; the count kept is the
+one with the best worst slack over the group's data inputs and outputs together (paths into the group gain, paths
+out of it lose, paths inside it keep their slack), and no register of the group may end more than 45 ps after the
+mean clock arrival at any corner, inside the 59 ps that the port registers may stand from it. Passes repeat until
+one moves no gate, three at most. Hold is repaired afterwards as before, in both modes. Memory clock gates are left
+alone.
+
+Trial on b2's global route (``7_1_global_route.odb``, placement parasitics, 4 threads), with the setup
+uncertainty raised by 115 ps to the ECO's starting miss, since the global route itself meets setup::
+
+   block worst setup before / after      -129.8 / -115.7 ps
+   gates moved, buffers                  20, 28 (a second pass moved none)
+   group worst slack, in and out         +10 to +45 ps each (refcount groups, alias result, bank S2 stages,
+                                         training commit, drain and window gates)
+   alias result gate                     1 buffer, -111.5 to -99.3 ps (its outputs then bind)
+   time                                  286 s
+
+The rebuilt database
+--------------------
+
+``make route THREADS=8 DROUTE_END_ITER=14`` in a fresh clone of f8c4f2d with an empty build folder. The router's
+counts of the first iterations repeat b2's exactly (66,951, 30,148, 27,770, 4,415), as a run at a fixed thread
+count should. On this machine the route's first iteration took 18 min 11 s.
+The route stage ended after iteration 14 with 131 violations, as b2's did; it took 2 h 42 min on this machine
+(1 h 18 min for b2), whose cores are slower.
+
+The ECO and sign-off
+--------------------
+
+``make signoff THREADS=14 DROUTE_END_ITER=14`` in the same checkout, pulled forward to 5fc70ad: the stages up to
+the route were found current by their inputs' content, and the ECO runs with the useful skew. It had not ended when
+this record was first landed.

@@ -114,8 +114,10 @@ Open:
   route, -56.7 ps after it. Touch-up rounds that repair on the extraction and reroute only what they change took the
   router from 161 violations to 48 and then 3, but lengthened other nets of the alias select cone through the
   congested spots, and setup fell to -210.6, -408.8 and -451.5 ps; with guides without capacities one round
-  reached 7 violations at -175.7 ps (r26). The rounds are off by default (`ECO_TOUCHUP_ROUNDS`). The clock tree reaches the ungated alias registers about 100 ps after the gated result
-  registers that they feed (r26); the tree stage has not been changed for it.
+  reached 7 violations at -175.7 ps (r26). The rounds are off by default (`ECO_TOUCHUP_ROUNDS`). The clock tree
+  reaches the ungated alias registers about 100 ps after the gated result registers that they feed (r26). The ECO
+  now delays the clock gates whose registers capture setup misses (useful skew, 5fc70ad; on b2's global route with
+  the ECO's starting miss, 20 gates, +10 to +45 ps on their groups); its routed result is r28's, not yet measured.
 - Electrical: 626 slew and 3 capacitance misses at SS, the same cause as the timing misses (r26).
 - drc: one marker in the default sample, at the lane 4 spot; two other draws (`--seed 2` and `3`) found 15 and 4,
   all at the router's spots (r26, [runs/r26_drc_seeds.txt](runs/r26_drc_seeds.txt)).
@@ -144,7 +146,8 @@ scan stitching, `signoff run --early` on the placed database, the floorplan, sca
 checks, the four-state reset simulation (each check also run on a damaged copy, where it must fail) and the
 window-depth runs at 32 and 96. It runs with an empty `HOME`. From an empty `build/` in a fresh checkout with `THREADS=4` it
 passed all 18 steps in 17 minutes at commit 3dccbc0, again at 353d140, 55873e0, ea4fd07, 0c04fc1, 33ae756, d7dc9db,
-e3f7831, f625771, 9e8c37f, 55d820f and e528873 (11 minutes at 55d820f, 14 at e528873).
+e3f7831, f625771, 9e8c37f, 55d820f, e528873 and 5fc70ad (11 minutes at 55d820f, 14 at e528873, 28 at 5fc70ad on a
+slower machine).
 
 The whole flow, from RTL to GDS, and the sign-off:
 
