@@ -39,6 +39,29 @@ count should. On this machine the route's first iteration took 18 min 11 s.
 The route stage ended after iteration 14 with 131 violations, as b2's did; it took 2 h 42 min on this machine
 (1 h 18 min for b2), whose cores are slower.
 
+The fast timing model's register-to-port figure
+-----------------------------------------------
+
+r27's ``make views-check`` found the fast model 5.23 ps optimistic at ``ali_meta[7]`` (register to port, setup;
+bound 5 ps). The same check on views written from this pass's routed database (``7_route.odb`` standing in for the
+final one, the fast corner alone, in a scratch folder) read 3.56 ps at ``ali_preg[33]`` and passed. Per output
+group, model slack less netlist slack, and the port net's capacitance in the SPEF::
+
+   outputs          ports   difference       port net of the largest
+   ali_preg         48      0.35 to 3.56 ps  9.8 fF
+   ali_meta         168     0.30 to 3.04 ps
+   fl_preg          64      0.00 to 2.81 ps
+   ali_lane_alias   6       0.39 to 1.37 ps
+   fl_valid         8       0.37 to 0.95 ps
+   flush_tag        32      0.30 to 0.63 ps
+   scan_out         16      0.31 to 0.50 ps  (buffers at their ports, r25)
+
+The five largest differences lie on port nets of 9.5 to 16.5 fF, the five smallest on nets of 0.25 to 0.28 fF. The
+same run with the output load set to 5.76 fF, a point of the model's load index, in place of 6 fF, read 3.43 ps,
+so table interpolation is not the cause. The model leaves out part of the wire from the last driver to the output
+pin, as it did for the scan outputs before their port buffers (r25). The mend is the same, a buffer at each
+``ali_*`` and ``fl_*`` output; it changes placement and was not made in this pass.
+
 The ECO and sign-off
 --------------------
 
