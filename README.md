@@ -31,7 +31,9 @@ What fails is listed in [signoff/pending](signoff/pending) with its figure and c
 
 The project's own checks (`make checks`) passed 7 of 7 and the views' read-back (`make views-check`) 6 of 7 on
 that database: the fast corner's timing model is 5.23 ps off the netlist at `ali_meta[7]`, over the 5 ps bound
-([runs/r27_checks.txt](runs/r27_checks.txt)). The figures in the table below are still those of r26 where they name
+([runs/r27_checks.txt](runs/r27_checks.txt)). The model leaves out part of the wire from an output's last driver to
+its pin: the difference follows the port net's capacitance (r28), and the mend is a buffer at each `ali_*` and
+`fl_*` output, as the scan outputs have (r25), which has not been made. The figures in the table below are still those of r26 where they name
 r26; r27's sign-off figures are in its record and in `runs/signoff.csv`. The block is one flat level, so the sign-off run's
 timing is the flat timing of the design.
 
