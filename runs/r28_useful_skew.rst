@@ -66,5 +66,23 @@ The ECO and sign-off
 --------------------
 
 ``make signoff THREADS=14 DROUTE_END_ITER=14`` in the same checkout, pulled forward to 5fc70ad: the stages up to
-the route were found current by their inputs' content, and the ECO runs with the useful skew. It had not ended when
-this record was first landed.
+the route were found current by their inputs' content (no stage before the ECO ran again), and the ECO runs with the
+useful skew. ``eco.rpt`` and the log so far, against e7b of r27 (the same route, 60 ps margin, no useful skew)::
+
+   measure                                  e7b (r27)               r28
+   func on the route's extraction           not in r27's record     -115.3 / -12.7 ps (setup / hold)
+   clock leaf buffers                       (not recorded)          40 on 5 nets
+   useful skew                              none                    11 gates, 15 buffers
+   func at the start of the repair          -115.3 / -22.5 ps       -92.2 / -31.0 ps
+   setup tns at the start of the repair     (not recorded)          -5,035.4 ps (-8,191.8 before the skew)
+   repair_design                            2,789 buffers, 1,356    2,820 buffers, 1,356 nets, 47 resized
+                                            nets, 47 resized        (1,377 slew, 26 capacitance misses)
+   setup endpoints found (60 ps margin)     540                     452
+
+The moved gates (``eco.rpt``): eight of the reference count's group gates (1 or 2 buffers each), the alias
+window's valid gate (3), one training drain stage (1), and, in the second pass, the alias result gate (1, its group
+-115.5 to -92.9 ps). The result group's figure is then bound by the paths that leave it.
+
+On this machine the ECO's global route took 11 min 3 s and ``repair_design`` about 20 min. Setup repair had not
+ended after 15 minutes, when this record was landed; the figures after the repair and the route are still to
+come.

@@ -37,9 +37,17 @@ its pin: the difference follows the port net's capacitance (r28), and the mend i
 r26; r27's sign-off figures are in its record and in `runs/signoff.csv`. The block is one flat level, so the sign-off run's
 timing is the flat timing of the design.
 
+r28 builds the flow of 5fc70ad, whose ECO adds useful skew at the clock gates, from an empty build folder in a fresh
+checkout (`make route THREADS=8 DROUTE_END_ITER=14`, then `make signoff THREADS=14 DROUTE_END_ITER=14`). Its route
+repeated b2's exactly (131 violations after iteration 14), and its ECO started the repair at -92.2 ps of setup
+against r27's -115.3 ps. The ECO had not ended when these figures were written, so r28 has no sign-off figure yet
+([runs/r28_useful_skew.rst](runs/r28_useful_skew.rst)). On the machine of r28 the route stage took 2 h 42 min
+(1 h 18 min for b2).
+
 Release 1.0 needs `make signoff` from an empty build folder on the release commit, and then
-`signoff run signoff/rep.toml --release`. With the route and the ECO's route unlimited, as the flow has them, that
-run has not been made: no route of this design has yet run to its end (see C1 under Open).
+`signoff run signoff/rep.toml --release`. The build of r28 is meant to be that build, with the probe's route limit
+of 14 iterations named on the command line, since no route of this design has yet run to its end (see C1 under
+Open); release 1.0 has not been made.
 
 ## Targets and measured results
 
