@@ -33,9 +33,11 @@ The project's own checks (`make checks`) passed 7 of 7 and the views' read-back 
 that database: the fast corner's timing model is 5.23 ps off the netlist at `ali_meta[7]`, over the 5 ps bound
 ([runs/r27_checks.txt](runs/r27_checks.txt)). The model leaves out part of the wire from an output's last driver to
 its pin: the difference follows the port net's capacitance (r28), and the mend is a buffer at each `ali_*` and
-`fl_*` output, as the scan outputs have (r25), which has not been made. The figures in the table below are still those of r26 where they name
-r26; r27's sign-off figures are in its record and in `runs/signoff.csv`. The block is one flat level, so the sign-off run's
-timing is the flat timing of the design.
+`fl_*` output, as the scan outputs have (r25), which has not been made. The table below gives r27's figures where
+its records hold them (`runs/signoff.csv`, the sign-off summary, `make checks` and the ECO's report); the port
+register offsets, the clock slew and the IR drop were passed by r27's sign-off run, but their figures were not kept,
+so those rows still give r26's. The block is one flat level, so the sign-off run's timing is the flat timing of the
+design.
 
 r28 builds the flow of 5fc70ad, whose ECO adds useful skew at the clock gates, from an empty build folder in a fresh
 checkout (`make route THREADS=8 DROUTE_END_ITER=14`, then `make signoff THREADS=14 DROUTE_END_ITER=14`). Its route
@@ -58,26 +60,26 @@ Every figure names the run and the commit of the flow that made it. Sign-off fig
 |---|---|---|---|---|
 | clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -58.5 ps setup (SS, 109 endpoints); hold passes in both modes at every corner | r27 | 87645b6 |
 | placed setup slack (SS, ideal clock, scan flops, gates, derates) | no worse than -59 ps | -10.7 ps | r18 | 55873e0 |
-| standard cells | 50,000 planned, at most 100,000 | 67,581 after synthesis, 76,073 placed in the final database (3,564 hold buffers) | r26 | 3459d86 |
+| standard cells | 50,000 planned, at most 100,000 | 67,581 after synthesis, 79,298 in the final database (4,808 hold buffers) | r27 (`make checks`, ECO report) | 87645b6 |
 | window depth | nearest 50,000 cells in 32 to 96 | 32 (68,286 cells; 83,916 at 64) | r01, r03 | 46b9535 |
-| groups per 100 cycles | at least 100 | 100 | r26 (bench) | 3459d86 |
-| alias latency | at most 6 cycles | 6 | r26 (bench) | 3459d86 |
+| groups per 100 cycles | at least 100 | 100 | r27 (bench) | 87645b6 |
+| alias latency | at most 6 cycles | 6 | r27 (bench) | 87645b6 |
 | line and branch coverage | at least 90% | 100% of 561 lines, 100% of 159 branches | r26 (coverage) | 3459d86 |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the survivors are explained in r21 | r26 (mutants) | 3459d86 |
 | port register offset from mean clock arrival | at most 59 ps at every corner | 51.2 / 39.2 / 32.2 ps (SS / TT / FF), 0 of 1,610 port registers over | r26 | 3459d86 |
 | clock slew at TT | at most 60 ps | 55.4 ps, 0 of 8,396 pins over (r24: 76.5 ps at 9 pins) | r26 | 3459d86 |
 | IR drop per rail (static, supplies at the 1,104 M7 pin shapes of each rail) | at most 3% (21 mV), about 16 mV of it in the memory block | VDD 2.37% (16.6 mV at x 43.1, y 73.2 um), VSS 2.24% (15.7 mV at x 51.9, y 79.9 um), both in the memory block | r26 | 3459d86 |
-| power (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 55.0 mW: memories 27.0, clock 7.2, sequential 7.6, combinational 13.2, leakage 0.13 | r26 | 3459d86 |
-| SLVT share | at most 35% | 1.5% of 76,073 cells | r26 (`make checks`) | 3459d86 |
-| M6 / M7 strap share | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r26 (`make checks`) | 3459d86 |
-| starting utilization | 50% | 51.0% of the core at the floorplan (58.6% after the ECO) | r26 | 3459d86 |
-| global route overflow | none | 0 at 47.1% use (the ECO's global route) | r26 | 3459d86 |
-| setup and hold on global-route parasitics | not negative | -4.05 ps setup after sizing, -10.7 ps hold, left to the ECO (b1) | r25 | b780e69 |
+| power (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 55.5 mW (r26: memories 27.0, clock 7.2, sequential 7.6, combinational 13.2, leakage 0.13 of 55.0 mW) | r27 | 87645b6 |
+| SLVT share | at most 35% | 3.1% of 79,298 cells | r27 (`make checks`) | 87645b6 |
+| M6 / M7 strap share | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r27 (`make checks`) | 87645b6 |
+| starting utilization | 50% | 51.0% of the core at the floorplan | r27 (`make checks`) | 87645b6 |
+| global route overflow | none | 0 at 47.27% use (the route stage's global route, b2) | r27 | 87645b6 |
+| setup and hold on global-route parasitics | not negative | +0.02 ps setup after sizing, -12.0 ps hold, left to the ECO (b2) | r27 | 87645b6 |
 | detailed route violations | none | 32 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 131 | r27 | 87645b6 |
-| timing models against the netlist | within 5 ps at every port | 3.8 ps at most (register to port, setup; r24: 16.7 ps at scan_out[14]) | r26 (`make views-check`) | 3459d86 |
-| hold buffers | as few as the constraints allow | 3,391 after the tree, 3,564 after the ECO, with 5 ps of margin | r26 | 3459d86 |
-| scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 524 to 525, 8,396 flops; shift simulation of the final netlist: 0 out of order, 0 of 8,420 bits wrong | r26 (`make checks`) | 3459d86 |
-| control outputs after reset | none unknown (four-state simulation) | 0 of 310 cycles on the synthesized and on the final netlist | r26 (`make checks`) | 3459d86 |
+| timing models against the netlist | within 5 ps at every port | 5.23 ps at `ali_meta[7]` at FF (register to port, setup), over the bound; 4.07 ps at SS, 4.45 ps at TT (see Status) | r27 (`make views-check`) | 87645b6 |
+| hold buffers | as few as the constraints allow | 3,830 after the tree (439 of them for the shift mode), 4,808 after the ECO, with 5 ps of margin | r27 | 87645b6 |
+| scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 524 to 525, 8,396 flops; shift simulation of the final netlist: 0 out of order, 0 of 8,420 bits wrong | r27 (`make checks`) | 87645b6 |
+| control outputs after reset | none unknown (four-state simulation) | 0 of 310 cycles on the synthesized and on the final netlist | r27 (`make checks`) | 87645b6 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, setup and slew open (see Status) | r27 | 87645b6 |
 
 ## Closed and open
