@@ -78,11 +78,18 @@ useful skew. ``eco.rpt`` and the log so far, against e7b of r27 (the same route,
    repair_design                            2,789 buffers, 1,356    2,820 buffers, 1,356 nets, 47 resized
                                             nets, 47 resized        (1,377 slew, 26 capacitance misses)
    setup endpoints found (60 ps margin)     540                     452
+   setup repair                             258 buffers, 1,735      243 buffers, 1,039 resized (873 Vt only),
+                                            resized (1,513 Vt)      70 pin swaps, 1 clone
+   worst setup after the setup repair       +11.5 ps                +60.2 ps (the margin reached)
+   hold endpoints found (func)              (not recorded)          652, worst -31.0 ps
 
 The moved gates (``eco.rpt``): eight of the reference count's group gates (1 or 2 buffers each), the alias
 window's valid gate (3), one training drain stage (1), and, in the second pass, the alias result gate (1, its group
 -115.5 to -92.9 ps). The result group's figure is then bound by the paths that leave it.
 
-On this machine the ECO's global route took 11 min 3 s and ``repair_design`` about 20 min. Setup repair had not
-ended after 15 minutes, when this record was landed; the figures after the repair and the route are still to
-come.
+With the gates moved, the setup repair reached its 60 ps margin on every endpoint, which it could not do in r27
+(+11.5 ps): the alias select's paths that sizing could not mend now have the result group's and the reference
+count groups' buffers of clock delay. What the route then takes away is still to be seen: in r27 it took 70 ps.
+
+On this machine the ECO's global route took 11 min 3 s, ``repair_design`` about 20 min and the setup repair about
+20 min. The hold repair was running when this record was landed; the figures after the route are still to come.
