@@ -82,14 +82,18 @@ useful skew. ``eco.rpt`` and the log so far, against e7b of r27 (the same route,
                                             resized (1,513 Vt)      70 pin swaps, 1 clone
    worst setup after the setup repair       +11.5 ps                +60.2 ps (the margin reached)
    hold endpoints found (func)              (not recorded)          652, worst -31.0 ps
+   func after the hold repair               +11.5 / +5.1 ps         +13.0 / +5.0 ps (441 hold buffers)
 
 The moved gates (``eco.rpt``): eight of the reference count's group gates (1 or 2 buffers each), the alias
 window's valid gate (3), one training drain stage (1), and, in the second pass, the alias result gate (1, its group
 -115.5 to -92.9 ps). The result group's figure is then bound by the paths that leave it.
 
-With the gates moved, the setup repair reached its 60 ps margin on every endpoint, which it could not do in r27
-(+11.5 ps): the alias select's paths that sizing could not mend now have the result group's and the reference
-count groups' buffers of clock delay. What the route then takes away is still to be seen: in r27 it took 70 ps.
+With the gates moved, the setup repair reached its 60 ps margin on every endpoint: the alias select's paths that
+sizing could not mend now have the result group's and the reference count groups' buffers of clock delay. The
+hold repair after it then spent most of that margin, from +60.2 to +13.0 ps, since ``repair_timing -hold`` keeps
+only the setup slack that its own ``-setup_margin`` names, and the flow gave it none. r27's +11.5 ps was read after
+the hold repair too, so whether its setup repair had reached the margin is not known. The route then took 70 ps
+in r27.
 
 On this machine the ECO's global route took 11 min 3 s, ``repair_design`` about 20 min and the setup repair about
 20 min. The hold repair was running when this record was landed; the figures after the route are still to come.
