@@ -83,6 +83,9 @@ useful skew. ``eco.rpt`` and the log so far, against e7b of r27 (the same route,
    worst setup after the setup repair       +11.5 ps                +60.2 ps (the margin reached)
    hold endpoints found (func)              (not recorded)          652, worst -31.0 ps
    func after the hold repair               +11.5 / +5.1 ps         +13.0 / +5.0 ps (441 hold buffers)
+   cells added or changed (func)            3,671                   3,771 (6,046 nets)
+   shift at the start, hold                 -52.9 ps                -28.8 ps
+   hold buffers after the shift repair      4,808 (655 in shift)    4,391 (120 in shift)
 
 The moved gates (``eco.rpt``): eight of the reference count's group gates (1 or 2 buffers each), the alias
 window's valid gate (3), one training drain stage (1), and, in the second pass, the alias result gate (1, its group
@@ -96,4 +99,5 @@ the hold repair too, so whether its setup repair had reached the margin is not k
 in r27.
 
 On this machine the ECO's global route took 11 min 3 s, ``repair_design`` about 20 min and the setup repair about
-20 min. The hold repair was running when this record was landed; the figures after the route are still to come.
+20 min. The ECO's route step was running when this record was landed; the figures after the route are still to
+come.
