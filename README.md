@@ -42,7 +42,9 @@ design.
 r28 builds the flow of 5fc70ad, whose ECO adds useful skew at the clock gates, from an empty build folder in a fresh
 checkout (`make route THREADS=8 DROUTE_END_ITER=14`, then `make signoff THREADS=14 DROUTE_END_ITER=14`). Its route
 repeated b2's exactly (131 violations after iteration 14), and its ECO started the repair at -92.2 ps of setup
-against r27's -115.3 ps. The ECO had not ended when these figures were written, so r28 has no sign-off figure yet
+against r27's -115.3 ps. Its setup repair then reached the 60 ps margin (+60.2 ps), and the hold repair after it
+spent the margin down to +13.0 ps, since the flow gives the hold repair no setup margin of its own. The ECO had not
+ended when these figures were written, so r28 has no sign-off figure yet
 ([runs/r28_useful_skew.rst](runs/r28_useful_skew.rst)). On the machine of r28 the route stage took 2 h 42 min
 (1 h 18 min for b2).
 
