@@ -149,12 +149,14 @@ proc repair_electrical {} {
 }
 
 # hold repair
-# Hold buffers are RVT, as in the clock tree stage.
-proc repair_hold {} {
+# Hold buffers are RVT, as in the clock tree stage. A hold buffer goes only where the path keeps setup_margin of
+# setup slack: without it the repair spent the setup slack down to zero, and r28's functional repair fell from
+# +60.2 ps after the setup repair to +13.0 ps after the hold repair.
+proc repair_hold {setup_margin} {
   upvar #0 dont_use dont_use
   set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL */HB*_ASAP7_75t_L */HB*_ASAP7_75t_SL}]
   set_dont_use $fast_buffers
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 -setup_margin $setup_margin
   unset_dont_use $fast_buffers
   set_dont_use $dont_use
 }
@@ -232,7 +234,7 @@ if {$step eq "touchup"} {
   }
   repair_electrical
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-  repair_hold
+  repair_hold 5
   rename design_is_routed {}
   rename design_is_routed_kept design_is_routed
   figures "$mode touch-up repaired, before routing"
@@ -431,11 +433,14 @@ figures "$mode at the start of the repair"
 # Buffer removal is skipped, because a net merged by it has no new or moved cell that would mark it for routing.
 # Setup is repaired to a margin of 60 ps, the loss of r26's worst path from the repair (+10.0 ps) to its route
 # (-56.7 ps). On b2 the stage then routed to 32 violations at -58.5 ps, against 146 at -66.0 ps with 10 ps (r27).
+# The hold repair keeps the same margin.
+set setup_margin 60
 if {$mode eq "func"} {
   repair_electrical
-  repair_timing -setup -setup_margin 60 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  figures "$mode setup repaired"
 }
-repair_hold
+repair_hold $setup_margin
 
 figures "$mode repaired, before routing"
 report_parasitic_annotation

@@ -99,5 +99,19 @@ the hold repair too, so whether its setup repair had reached the margin is not k
 in r27.
 
 On this machine the ECO's global route took 11 min 3 s, ``repair_design`` about 20 min and the setup repair about
-20 min. The ECO's route step was running when this record was landed; the figures after the route are still to
-come.
+20 min. The ECO's route step reached its third iteration (67,630, 29,858 violations after the first two) and was
+stopped there, since it could not have ended, and finish and sign-off after it, within the session. r28 therefore
+has no routed ECO database and no sign-off figure, and release 1.0 was not made from it.
+
+The hold repair's setup margin
+------------------------------
+
+``repair_timing -hold`` inserts a buffer only where the path's setup slack, less its ``-setup_margin``, exceeds
+the hold slack that the buffer mends; with no margin given it spends setup slack down to zero, which is what took
+r28's +60.2 ps to +13.0 ps. ``flow/eco.tcl`` now gives the hold repair the setup repair's margin (60 ps in the
+functional repair, 5 ps in a touch-up round) and reports the figures after the setup repair as well. Two trials
+of it did not end within the session: the functional repair step on this pass's route, with the margin, was stopped
+with the route above before its repair began; and a pair of sessions on b2's global route with placement
+parasitics, the setup uncertainty set to 0 and the hold uncertainty to 40 ps (setup +20.2 ps, hold -60.7 ps,
+9,329 hold endpoints), one with a setup margin of 0 and one of 30 ps, were still in their first hold pass after
+20 minutes. The change is therefore not yet measured on the design.

@@ -43,15 +43,16 @@ r28 builds the flow of 5fc70ad, whose ECO adds useful skew at the clock gates, f
 checkout (`make route THREADS=8 DROUTE_END_ITER=14`, then `make signoff THREADS=14 DROUTE_END_ITER=14`). Its route
 repeated b2's exactly (131 violations after iteration 14), and its ECO started the repair at -92.2 ps of setup
 against r27's -115.3 ps. Its setup repair then reached the 60 ps margin (+60.2 ps), and the hold repair after it
-spent the margin down to +13.0 ps, since the flow gives the hold repair no setup margin of its own. The ECO had not
-ended when these figures were written, so r28 has no sign-off figure yet
+spent the margin down to +13.0 ps, since the flow gave the hold repair no setup margin of its own; it now gives it
+the setup repair's margin, which no run has yet measured. The ECO was stopped in its route step, since it could not
+end within the session, so r28 has no routed ECO database and no sign-off figure
 ([runs/r28_useful_skew.rst](runs/r28_useful_skew.rst)). On the machine of r28 the route stage took 2 h 42 min
 (1 h 18 min for b2).
 
 Release 1.0 needs `make signoff` from an empty build folder on the release commit, and then
 `signoff run signoff/rep.toml --release`. The build of r28 is meant to be that build, with the probe's route limit
 of 14 iterations named on the command line, since no route of this design has yet run to its end (see C1 under
-Open); release 1.0 has not been made.
+Open); it was stopped with the ECO, and release 1.0 has not been made.
 
 ## Targets and measured results
 
