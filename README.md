@@ -50,9 +50,9 @@ end within the session, so r28 has no routed ECO database and no sign-off figure
 (1 h 18 min for b2).
 
 Release 1.0 needs `make signoff` from an empty build folder on the release commit, and then
-`signoff run signoff/rep.toml --release`. The build of r28 is meant to be that build, with the probe's route limit
-of 14 iterations named on the command line, since no route of this design has yet run to its end (see C1 under
-Open); it was stopped with the ECO, and release 1.0 has not been made.
+`signoff run signoff/rep.toml --release`. r28's build was begun as that build, with the probe's route limit of 14
+iterations named on the command line, since no route of this design has yet run to its end (see C1 under Open); it
+was stopped with the ECO, the flow has changed since (166cce9), and release 1.0 has not been made.
 
 ## Targets and measured results
 
