@@ -113,5 +113,13 @@ functional repair, 5 ps in a touch-up round) and reports the figures after the s
 of it did not end within the session: the functional repair step on this pass's route, with the margin, was stopped
 with the route above before its repair began; and a pair of sessions on b2's global route with placement
 parasitics, the setup uncertainty set to 0 and the hold uncertainty to 40 ps (setup +20.2 ps, hold -60.7 ps,
-9,329 hold endpoints), one with a setup margin of 0 and one of 30 ps, were still in their first hold pass after
-20 minutes. The change is therefore not yet measured on the design.
+9,329 hold endpoints), ended late in the session (6 threads each, side by side)::
+
+   setup margin of the hold repair      0                  30 ps
+   hold buffers inserted (RSZ-0032)     10,725             3,803
+   setup after                          +8.1 ps            +20.3 ps
+   hold after                           -16.9 ps           -16.9 ps (RSZ-0064 in both)
+   time                                 1,869 s            1,947 s
+
+With the margin the repair kept the setup slack and left the same worst hold miss with a third of the buffers;
+on this severe test neither mended every hold check. The change is not yet measured on the routed design.
