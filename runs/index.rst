@@ -34,6 +34,8 @@ r24  995f659  GDS, sign-off (no ECO)   -97.3    -7,150   -10.3     0          12
 r25  b04231a  ECO route, stopped       -78.4    -2,648   -21.2     0          196      --
 r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          161      11,168
 r27  87645b6  ECO, GDS, sign-off       -58.5    -2,994   +0.1      0          32       11,496
+r28  5fc70ad  ECO repair, stopped      +13.0    0        +5.0      0          --       --
+r29  3905c3a  ECO, GDS, sign-off       -31.5    -341     -4.6      0          25       11,466
 ===  =======  =======================  =======  =======  ========  =========  =======  =======
 
 * `r01 <r01_first_synthesis.rst>`_ first synthesis and the choice of window depth
@@ -75,8 +77,10 @@ r27  87645b6  ECO, GDS, sign-off       -58.5    -2,994   +0.1      0          32
   and setup margins, and the flow rebuilt from committed files (b2, e7b)
 * `r28 <r28_useful_skew.rst>`_ useful skew at the clock gates in the ECO, and the build from an empty folder in a
   fresh checkout
+* `r29 <r29_release_build.rst>`_ the hold repair's setup margin on the routed design (25 router violations, setup
+  -31.5 ps, hold -4.6 ps), and the sign-off of the release build
 
-``signoff.csv`` holds the sign-off figures of the last whole run (r27). It is written by ``signoff run signoff/rep.toml --record`` and
+``signoff.csv`` holds the sign-off figures of the last whole run that recorded them. It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
 ``make views-check``) on those designs; ``r26_signoff.txt`` and ``r27_signoff.txt`` are the summaries of those sign-off runs (``r27_checks.txt`` holds r27's ``make checks`` and ``make views-check``), and ``r26_t4_layout.txt`` that of the routing, lvs and drc
-checks on the touch-up database T4; ``r26_drc_seeds.txt`` holds two other drc draws on r26.
+checks on the touch-up database T4; ``r26_drc_seeds.txt`` holds two other drc draws on r26. ``r29_signoff.txt`` and ``r29_checks.txt`` are r29's sign-off summary and its ``make checks`` and ``make views-check``.

@@ -9,8 +9,8 @@ M7), clocked at 850 MHz.
 
 ![REP layout](runs/layout.png)
 
-*GDS of run r26 (flow at commit 3459d86): the timing ECO's database, whose detailed route stopped after iteration 14
-with 161 violations, so it is not signed off. The 18 table memories stand in six lane columns in the west, logic to
+*GDS of run r29 (flow at commit 3905c3a): the timing ECO's database, whose detailed route stopped after iteration 14
+with 25 violations, so it is not signed off. The 18 table memories stand in six lane columns in the west, logic to
 the east, M7 straps over the whole block.*
 
 The design is specified in [REP design](doc/plan.rst) and [REP interface](doc/interface.rst), and the review of the
@@ -19,71 +19,68 @@ plan with its fixes is in [REP design review](doc/design_review.rst). Chip integ
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The last whole sign-off run is r27's, on the
-timing ECO's database of the flow at commit 87645b6, rebuilt from committed files with a probe's route limit of 14
-iterations: `SIGNOFF FAIL` ([runs/r27_signoff.txt](runs/r27_signoff.txt)). Hold, capacitance, drc and clocks pass.
-What fails is listed in [signoff/pending](signoff/pending) with its figure and cause:
+The block is **not signed off**, and release 1.0 has not been made. The last whole sign-off run is r29's, on the
+timing ECO's database of the flow at commit 3905c3a, built in a fresh checkout from an empty build folder with a
+probe's route limit of 14 iterations (`make route THREADS=8 DROUTE_END_ITER=14` at f8c4f2d, then
+`make signoff THREADS=14 DROUTE_END_ITER=14` at 3905c3a, which ran the ECO and everything after it again):
+`SIGNOFF FAIL` ([runs/r29_signoff.txt](runs/r29_signoff.txt)). What fails is listed in
+[signoff/pending](signoff/pending) with its figure and cause:
 
-- routing and lvs: 32 router violations (7 shorts) and 3 shorts in the GDS, at the router's unfinished spot at the
-  top of the lane 4 and lane 5 columns;
-- slack: -58.5 ps of setup at SS (109 endpoints), u_alias.s5_valid to u_alias.ali_preg;
-- electrical: 77 pins over the slew limit at SS.
+- routing, lvs and drc: 25 router violations (11 shorts), 3 shorts in the GDS and 2 corner-spacing markers in the
+  drc sample, most at the router's unfinished spot at the top of the lane 4 and lane 5 columns;
+- slack: -31.5 ps of setup at SS (20 endpoints), u_alias.s5_target to u_alias.ali_preg (r27: -58.5 ps, 109
+  endpoints), and -4.6 ps of hold at FF (43 endpoints) on the training drain's writes into the lane 5 table memory
+  (r27 passed hold);
+- electrical: 95 pins over the slew limit at SS, up to 0.387 ns (r27: 77, up to 0.523 ns), and one pin over the
+  capacitance limit (23.76 fF at SS against 23.04 fF).
 
-The project's own checks (`make checks`) passed 7 of 7 and the views' read-back (`make views-check`) 6 of 7 on
-that database: the fast corner's timing model is 5.23 ps off the netlist at `ali_meta[7]`, over the 5 ps bound
-([runs/r27_checks.txt](runs/r27_checks.txt)). The model leaves out part of the wire from an output's last driver to
-its pin: the difference follows the port net's capacitance (r28), and the mend is a buffer at each `ali_*` and
-`fl_*` output, as the scan outputs have (r25), which has not been made. The table below gives r27's figures where
-its records hold them (`runs/signoff.csv`, the sign-off summary, `make checks` and the ECO's report); the port
-register offsets, the clock slew and the IR drop were passed by r27's sign-off run, but their figures were not kept,
-so those rows still give r26's. The block is one flat level, so the sign-off run's timing is the flat timing of the
-design.
+r29's ECO kept the setup repair's margin through the hold repair (+60.2 ps before its route, against +13.0 ps in
+r28), and its route, of every net again, ended at 25 violations, the fewest so far; the route then took 91.7 ps of
+setup and moved the memory write-data nets enough to miss hold by 4.6 ps ([runs/r29_release_build.rst](runs/r29_release_build.rst)).
 
-r28 builds the flow of 5fc70ad, whose ECO adds useful skew at the clock gates, from an empty build folder in a fresh
-checkout (`make route THREADS=8 DROUTE_END_ITER=14`, then `make signoff THREADS=14 DROUTE_END_ITER=14`). Its route
-repeated b2's exactly (131 violations after iteration 14), and its ECO started the repair at -92.2 ps of setup
-against r27's -115.3 ps. Its setup repair then reached the 60 ps margin (+60.2 ps), and the hold repair after it
-spent the margin down to +13.0 ps, since the flow gave the hold repair no setup margin of its own; it now gives it
-the setup repair's margin, which no run has yet measured. The ECO was stopped in its route step, since it could not
-end within the session, so r28 has no routed ECO database and no sign-off figure
-([runs/r28_useful_skew.rst](runs/r28_useful_skew.rst)). On the machine of r28 the route stage took 2 h 42 min
-(1 h 18 min for b2).
+The project's own checks (`make checks`, which `make signoff` runs after sign-off) and the views' read-back
+(`make views-check`) on that database are in [runs/r29_checks.txt](runs/r29_checks.txt). The read-back fails on one
+item: the fast corner's timing model is 5.12 ps off the netlist at `ali_meta[8]` (register to port, setup), over
+the 5 ps bound (r27: 5.23 ps). The model leaves out part of the wire from an output's last driver to its pin: the
+difference follows the port net's capacitance (r28), and the mend is a buffer at each `ali_*` and `fl_*` output, as
+the scan outputs have (r25), which has not been made. The block is one flat level, so the sign-off run's timing is
+the flat timing of the design.
 
 Release 1.0 needs `make signoff` from an empty build folder on the release commit, and then
-`signoff run signoff/rep.toml --release`. r28's build was begun as that build, with the probe's route limit of 14
-iterations named on the command line, since no route of this design has yet run to its end (see C1 under Open); it
-was stopped with the ECO, the flow has changed since (166cce9), and release 1.0 has not been made.
+`signoff run signoff/rep.toml --release`. r29's build is that build for the flow of 3905c3a, with the probe's route
+limit of 14 iterations named on the command line, since no route of this design has yet run to its end (see C1
+under Open); the `--release` run has not been made.
 
 ## Targets and measured results
 
-Every figure names the run and the commit of the flow that made it. Sign-off figures of r26 are from
-`runs/signoff.csv` and the sign-off report of that run.
+Every figure names the run and the commit of the flow that made it. Sign-off figures of r29 are from the sign-off
+report of that run ([runs/r29_signoff.txt](runs/r29_signoff.txt)).
 
 | item | target | measured | run | commit |
 |---|---|---|---|---|
-| clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -58.5 ps setup (SS, 109 endpoints); hold passes in both modes at every corner | r27 | 87645b6 |
+| clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -31.5 ps setup (SS, 20 endpoints), -4.6 ps hold (FF, 43 endpoints, both modes) | r29 | 3905c3a |
 | placed setup slack (SS, ideal clock, scan flops, gates, derates) | no worse than -59 ps | -10.7 ps | r18 | 55873e0 |
-| standard cells | 50,000 planned, at most 100,000 | 67,581 after synthesis, 79,298 in the final database (4,808 hold buffers) | r27 (`make checks`, ECO report) | 87645b6 |
+| standard cells | 50,000 planned, at most 100,000 | 67,581 after synthesis, 78,903 in the final database (4,391 hold buffers) | r29 (`make checks`, ECO report) | 3905c3a |
 | window depth | nearest 50,000 cells in 32 to 96 | 32 (68,286 cells; 83,916 at 64) | r01, r03 | 46b9535 |
-| groups per 100 cycles | at least 100 | 100 | r27 (bench) | 87645b6 |
-| alias latency | at most 6 cycles | 6 | r27 (bench) | 87645b6 |
-| line and branch coverage | at least 90% | 100% of 561 lines, 100% of 159 branches | r26 (coverage) | 3459d86 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the survivors are explained in r21 | r26 (mutants) | 3459d86 |
-| port register offset from mean clock arrival | at most 59 ps at every corner | 51.2 / 39.2 / 32.2 ps (SS / TT / FF), 0 of 1,610 port registers over | r26 | 3459d86 |
-| clock slew at TT | at most 60 ps | 55.4 ps, 0 of 8,396 pins over (r24: 76.5 ps at 9 pins) | r26 | 3459d86 |
-| IR drop per rail (static, supplies at the 1,104 M7 pin shapes of each rail) | at most 3% (21 mV), about 16 mV of it in the memory block | VDD 2.37% (16.6 mV at x 43.1, y 73.2 um), VSS 2.24% (15.7 mV at x 51.9, y 79.9 um), both in the memory block | r26 | 3459d86 |
-| power (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 55.5 mW (r26: memories 27.0, clock 7.2, sequential 7.6, combinational 13.2, leakage 0.13 of 55.0 mW) | r27 | 87645b6 |
-| SLVT share | at most 35% | 3.1% of 79,298 cells | r27 (`make checks`) | 87645b6 |
-| M6 / M7 strap share | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r27 (`make checks`) | 87645b6 |
-| starting utilization | 50% | 51.0% of the core at the floorplan | r27 (`make checks`) | 87645b6 |
+| groups per 100 cycles | at least 100 | 100 | r29 (bench) | 3905c3a |
+| alias latency | at most 6 cycles | 6 | r29 (bench) | 3905c3a |
+| line and branch coverage | at least 90% | 100% of lines and of branches | r29 (coverage) | 3905c3a |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20; the five survivors are those explained in r21 (r26 drew 17 of 20) | r29 (mutants) | 3905c3a |
+| port register offset from mean clock arrival | at most 59 ps at every corner (sign-off's bar 58.8 ps) | 52.8 / 34.8 / 24.5 ps (SS / TT / FF), 0 of 1,610 port registers over | r29 | 3905c3a |
+| clock slew at TT | at most 60 ps | 59.3 ps, 0 of 8,396 pins over | r29 | 3905c3a |
+| IR drop per rail (static, supplies at the 1,104 M7 pin shapes of each rail) | at most 3% (21 mV), about 16 mV of it in the memory block | VDD 2.39% (16.7 mV at x 74.0, y 61.8 um), VSS 2.28% (16.0 mV at x 52.0, y 79.9 um), both among the memory columns | r29 | 3905c3a |
+| power (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 55.4 mW: memories 27.0, clock 7.2, sequential 7.3, combinational 13.9, leakage 0.15 | r29 | 3905c3a |
+| SLVT share | at most 35% | 2.3% of 78,903 cells | r29 (`make checks`) | 3905c3a |
+| M6 / M7 strap share | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r29 (`make checks`) | 3905c3a |
+| starting utilization | 50% | 51.0% of the core at the floorplan | r29 (`make checks`) | 3905c3a |
 | global route overflow | none | 0 at 47.27% use (the route stage's global route, b2) | r27 | 87645b6 |
 | setup and hold on global-route parasitics | not negative | +0.02 ps setup after sizing, -12.0 ps hold, left to the ECO (b2) | r27 | 87645b6 |
-| detailed route violations | none | 32 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 131 | r27 | 87645b6 |
-| timing models against the netlist | within 5 ps at every port | 5.23 ps at `ali_meta[7]` at FF (register to port, setup), over the bound; 4.07 ps at SS, 4.45 ps at TT (see Status) | r27 (`make views-check`) | 87645b6 |
-| hold buffers | as few as the constraints allow | 3,830 after the tree (439 of them for the shift mode), 4,808 after the ECO, with 5 ps of margin | r27 | 87645b6 |
+| detailed route violations | none | 25 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 131 | r29 | 3905c3a |
+| timing models against the netlist | within 5 ps at every port | 5.12 ps at `ali_meta[8]` at FF (register to port, setup), over the bound; 3.66 ps at SS, 4.06 ps at TT (see Status) | r29 (`make views-check`) | 3905c3a |
+| hold buffers | as few as the constraints allow | 3,830 after the tree (439 of them for the shift mode), 4,391 after the ECO, with 5 ps of margin | r29 | 3905c3a |
 | scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 524 to 525, 8,396 flops; shift simulation of the final netlist: 0 out of order, 0 of 8,420 bits wrong | r27 (`make checks`) | 87645b6 |
-| control outputs after reset | none unknown (four-state simulation) | 0 of 310 cycles on the synthesized and on the final netlist | r27 (`make checks`) | 87645b6 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, setup and slew open (see Status) | r27 | 87645b6 |
+| control outputs after reset | none unknown (four-state simulation) | 0 of 310 cycles on the synthesized and on the final netlist | r29 (`make checks`) | 3905c3a |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, drc, setup, hold, slew and capacitance open (see Status) | r29 | 3905c3a |
 
 ## Closed and open
 
@@ -103,11 +100,12 @@ Closed:
 - Constraints for `func` and `shift` ([constraints](constraints/)).
 - Seven-layer set-up, floorplan, power grid, scan replacement and stitching, placement, clock tree with its repair
   in both modes, global route, detailed route, timing ECO and finish as make stages, each with its database.
-- Hand-off views (`make views`) and their read-back by the consuming tools (`make views-check`), 7 of 7 on r26.
+- Hand-off views (`make views`) and their read-back by the consuming tools (`make views-check`): 7 of 7 on r26,
+  6 of 7 on r27 and r29 (the fast model's register-to-port figure, under Open).
 - The project's own checks of what `signoff` does not measure (`make checks`), each shown to fail on a damaged input,
-  in CI and as sign-off faults (14 of 14 planted faults caught in r26).
-- Clock slew at TT (the ECO splits leaf nets on extracted slews, r25, r26) and the timing models' register-to-port
-  figure (scan output buffers at their ports, r25, r26).
+  in CI and as sign-off faults (14 of 14 planted faults caught in r26, r27 and r29).
+- Clock slew at TT (the ECO splits leaf nets on extracted slews, r25, r26; 59.3 ps in r29) and the scan outputs'
+  register-to-port figure in the timing models (scan output buffers at their ports, r25, r26).
 
 RTL freeze is declared at commit 22337b6 with the outline: a core of 211.680 x 131.760 um (27,891 um2) inside a die of
 216.000 x 136.080 um (29,393 um2). Later RTL changes, each with its reason from a report: the training queue's read
@@ -116,26 +114,30 @@ root).
 
 Open:
 
-- Routing (C4): every route since r23 stops in the same spots at the top of the lane 5 column, now also the lane 4
-  column, among the alias window's many-pin select cells in the strip over the memory columns (r23, r24, r25, r26).
-  Three different changes were routed and dropped: a region for the alias window (r23), fewer rail stacks under the
-  column straps, and padding of many-pin cells (r24). Best figure: 129 violations (r24); r26 stands at 161.
+- Routing (C4): every route since r23 stops in the same spots at the top of the lane 4 and lane 5 columns, among
+  the alias window's many-pin select cells in the strip over the memory columns (r23 to r29). Three different
+  changes were routed and dropped: a region for the alias window (r23), fewer rail stacks under the column straps,
+  and padding of many-pin cells (r24); placement blockages were dropped at global route (r27). Best figure: 25
+  violations after iteration 14 of the ECO's route (r29), 22 of them at those spots.
 - C1: no route has run to its end. The flow's route and the ECO's route have no iteration limit; the routes of the
   records were stopped by a probe's limit of 14 iterations. Without a limit, the route of b1's global route took
   27 to 28 minutes an iteration on one thread from iteration 18 on, at 649 to 1,001 violations, and was stopped in
   iteration 20 after 3 hours 8 minutes; the 44 iterations left would take about 20 hours (r26).
 - Timing (C2): the ECO repairs on extracted parasitics with global-route estimates for the nets it changes (r26), but
-  then routes every net again, which moves the parasitics of the nets it left alone: +10.0 ps of setup before its
-  route, -56.7 ps after it. Touch-up rounds that repair on the extraction and reroute only what they change took the
-  router from 161 violations to 48 and then 3, but lengthened other nets of the alias select cone through the
-  congested spots, and setup fell to -210.6, -408.8 and -451.5 ps; with guides without capacities one round
-  reached 7 violations at -175.7 ps (r26). The rounds are off by default (`ECO_TOUCHUP_ROUNDS`). The clock tree
-  reaches the ungated alias registers about 100 ps after the gated result registers that they feed (r26). The ECO
-  now delays the clock gates whose registers capture setup misses (useful skew, 5fc70ad; on b2's global route with
-  the ECO's starting miss, 20 gates, +10 to +45 ps on their groups); its routed result is r28's, not yet measured.
-- Electrical: 626 slew and 3 capacitance misses at SS, the same cause as the timing misses (r26).
-- drc: one marker in the default sample, at the lane 4 spot; two other draws (`--seed 2` and `3`) found 15 and 4,
-  all at the router's spots (r26, [runs/r26_drc_seeds.txt](runs/r26_drc_seeds.txt)).
+  then routes every net again, which moves the parasitics of the nets it left alone. With useful skew at the clock
+  gates (5fc70ad) and the hold repair's setup margin (166cce9), it reached +60.2 ps of setup and +5.0 ps of hold
+  before its route and -31.5 ps and -4.6 ps after it (r29; r27: +11.5 ps before, -58.5 ps after). Touch-up rounds
+  that repair on the extraction and reroute only what they change took the router from 161 violations to 48 and
+  then 3, but lengthened other nets of the alias select cone through the congested spots, and setup fell to -210.6,
+  -408.8 and -451.5 ps; with guides without capacities one round reached 7 violations at -175.7 ps (r26). The rounds
+  are off by default (`ECO_TOUCHUP_ROUNDS`). No hold-only round on the routed database has been tried for r29's
+  4.6 ps.
+- Electrical: 95 slew misses at SS up to 0.387 ns and one capacitance miss (23.76 fF), the same cause as the timing
+  misses (r29).
+- drc: two corner-spacing markers in the default sample, at the lane 4 spot (r29); r26's two other draws
+  (`--seed 2` and `3`) found 15 and 4, all at the router's spots ([runs/r26_drc_seeds.txt](runs/r26_drc_seeds.txt));
+  no other draw has been run on r29's database.
+- Timing models: the fast model's register-to-port figure is 5.12 ps off, over the 5 ps bound (r29; see Status).
 - Release 1.0 (see Status).
 
 How the closure went, run by run, is in [runs/index.rst](runs/index.rst).
