@@ -93,3 +93,6 @@ fast timing model is 5.12 ps off at ``ali_meta[8]`` (r27: 5.23 ps).
 
 The sign-off run took 47 minutes here, since a second whole run (``--record``, 6 jobs) ran beside it; r27's took
 20.
+
+``make signoff`` took 5 h 14 min from the ECO on (00:56 to 06:10 UTC). ``make checks`` passed 7 of 7;
+``make views-check`` 6 of 7.

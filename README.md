@@ -78,7 +78,7 @@ report of that run ([runs/r29_signoff.txt](runs/r29_signoff.txt)).
 | detailed route violations | none | 25 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 131 | r29 | 3905c3a |
 | timing models against the netlist | within 5 ps at every port | 5.12 ps at `ali_meta[8]` at FF (register to port, setup), over the bound; 3.66 ps at SS, 4.06 ps at TT (see Status) | r29 (`make views-check`) | 3905c3a |
 | hold buffers | as few as the constraints allow | 3,830 after the tree (439 of them for the shift mode), 4,391 after the ECO, with 5 ps of margin | r29 | 3905c3a |
-| scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 524 to 525, 8,396 flops; shift simulation of the final netlist: 0 out of order, 0 of 8,420 bits wrong | r27 (`make checks`) | 87645b6 |
+| scan chains | 16 chains from the west edge, every flop on a chain | 16 chains of 524 to 525, 8,396 flops; shift simulation of the final netlist: 0 out of order, 0 of 8,420 bits wrong | r29 (`make checks`) | 3905c3a |
 | control outputs after reset | none unknown (four-state simulation) | 0 of 310 cycles on the synthesized and on the final netlist | r29 (`make checks`) | 3905c3a |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, drc, setup, hold, slew and capacitance open (see Status) | r29 | 3905c3a |
 
