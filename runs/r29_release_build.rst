@@ -96,3 +96,8 @@ The sign-off run took 47 minutes here, since a second whole run (``--record``, 6
 
 ``make signoff`` took 5 h 14 min from the ECO on (00:56 to 06:10 UTC). ``make checks`` passed 7 of 7;
 ``make views-check`` 6 of 7.
+
+``signoff run signoff/rep.toml --release --record`` was refused (``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``). A run of its own with ``--record -j 6`` on the same build gave the
+same verdict without the record item and wrote ``runs/signoff.csv``. The ``--release`` run, which compares with that
+file, has not been made.
