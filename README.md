@@ -49,7 +49,8 @@ the flat timing of the design.
 Release 1.0 needs `make signoff` from an empty build folder on the release commit, and then
 `signoff run signoff/rep.toml --release`. r29's build is that build for the flow of 3905c3a, with the probe's route
 limit of 14 iterations named on the command line, since no route of this design has yet run to its end (see C1
-under Open); the `--release` run has not been made.
+under Open). `runs/signoff.csv` was written from it by a `signoff run --record` of its own (sign-off refuses
+`--release` together with `--record`); the `--release` run has not been recorded.
 
 ## Targets and measured results
 
