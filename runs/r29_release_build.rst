@@ -101,3 +101,11 @@ The sign-off run took 47 minutes here, since a second whole run (``--record``, 6
 with the record; write it in a run of your own``). A run of its own with ``--record -j 6`` on the same build gave the
 same verdict without the record item and wrote ``runs/signoff.csv``. The ``--release`` run, which compares with that
 file, has not been made.
+
+Other drc draws
+---------------
+
+``--only drc`` with ``--seed 2`` and ``--seed 3`` on the same database (``r29_drc_seeds.txt``; each draw runs the
+deck on 62 of the die's 308 windows): seed 2 found 2 markers (M3.S.1 at x 71.17, y 127.17 um; M3.S.6 at x 69.33,
+y 129.70 um), at the router's spot at the top of the lane 4 column, as the default draw's two; seed 3 found none.
+Both runs began before ``signoff/pending`` gained its drc row, so seed 2's markers read as failed rather than open.

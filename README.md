@@ -137,7 +137,8 @@ Open:
   misses (r29).
 - drc: two corner-spacing markers in the default sample, at the lane 4 spot (r29); r26's two other draws
   (`--seed 2` and `3`) found 15 and 4, all at the router's spots ([runs/r26_drc_seeds.txt](runs/r26_drc_seeds.txt));
-  no other draw has been run on r29's database.
+  two other draws on r29 found 2 markers at the same spot (`--seed 2`) and none (`--seed 3`)
+  ([runs/r29_drc_seeds.txt](runs/r29_drc_seeds.txt)).
 - Timing models: the fast model's register-to-port figure is 5.12 ps off, over the 5 ps bound (r29; see Status).
 - Release 1.0 (see Status).
 
