@@ -83,4 +83,4 @@ r29  3905c3a  ECO, GDS, sign-off       -31.5    -341     -4.6      0          25
 ``signoff.csv`` holds the sign-off figures of r29's ``--record`` run on the release build (3905c3a). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
 ``make views-check``) on those designs; ``r26_signoff.txt`` and ``r27_signoff.txt`` are the summaries of those sign-off runs (``r27_checks.txt`` holds r27's ``make checks`` and ``make views-check``), and ``r26_t4_layout.txt`` that of the routing, lvs and drc
-checks on the touch-up database T4; ``r26_drc_seeds.txt`` holds two other drc draws on r26. ``r29_signoff.txt`` and ``r29_checks.txt`` are r29's sign-off summary and its ``make checks`` and ``make views-check``, and ``r29_drc_seeds.txt`` its two other drc draws.
+checks on the touch-up database T4; ``r26_drc_seeds.txt`` holds two other drc draws on r26. ``r29_signoff.txt`` and ``r29_checks.txt`` are r29's sign-off summary and its ``make checks`` and ``make views-check``, ``r29_drc_seeds.txt`` its two other drc draws, and ``r29_release.txt`` the summary of its ``--release`` run.

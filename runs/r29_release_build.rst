@@ -109,3 +109,11 @@ Other drc draws
 deck on 62 of the die's 308 windows): seed 2 found 2 markers (M3.S.1 at x 71.17, y 127.17 um; M3.S.6 at x 69.33,
 y 129.70 um), at the router's spot at the top of the lane 4 column, as the default draw's two; seed 3 found none.
 Both runs began before ``signoff/pending`` gained its drc row, so seed 2's markers read as failed rather than open.
+
+The release run
+---------------
+
+``signoff run signoff/rep.toml --release -j 10`` on a clean checkout of 7cada40 (the flow of 3905c3a and the
+record above) with the same build (``r29_release.txt``): ``SIGNOFF FAIL``, 25 checks passed, the record among them
+(every figure within its bound of ``runs/signoff.csv``); routing, drc, lvs, slack and electrical failed, as the
+release bars admit no open item. Release 1.0 is not made.

@@ -50,7 +50,11 @@ Release 1.0 needs `make signoff` from an empty build folder on the release commi
 `signoff run signoff/rep.toml --release`. r29's build is that build for the flow of 3905c3a, with the probe's route
 limit of 14 iterations named on the command line, since no route of this design has yet run to its end (see C1
 under Open). `runs/signoff.csv` was written from it by a `signoff run --record` of its own (sign-off refuses
-`--release` together with `--record`); the `--release` run has not been recorded.
+`--release` together with `--record`), at 7cada40. `signoff run signoff/rep.toml --release` on a clean checkout of
+7cada40 with that build gave `SIGNOFF FAIL` ([runs/r29_release.txt](runs/r29_release.txt)): 25 checks passed, the
+record among them; routing, drc, lvs, slack and electrical failed, since the release bars allow no open item.
+Release 1.0 is therefore not made: the block is not signed off, for the misses listed in
+[signoff/pending](signoff/pending).
 
 ## Targets and measured results
 
