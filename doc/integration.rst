@@ -205,8 +205,8 @@ rule loses a register or aliases a wrong one without any error at the ports. The
 * One decrement is sent on ``cm_dec_*`` for each kept alias, when its instruction is squashed or when the next
   instruction that writes the same architectural register commits.
 * One release request is sent on ``cm_free_*`` for each conventional release of a mapping, and none for a register
-  that is already held. The core's free list takes a register back from ``fl_*``, and itself takes back the
-  ``ren_preg`` of an aliased lane and every squashed destination.
+  that is already held. The core's free list takes a register back from the cycle in which ``fl_*`` shows it, and
+  itself takes back the ``ren_preg`` of an aliased lane and every squashed destination.
 * After a validation flush, ``dec_lane_noalias`` is set on every refetch of the failed instruction until it commits.
 * Commits are presented in program order with the ``cm_meta`` that ``ali_meta`` gave them. Commits may be skipped,
   but two presented in a row differ by less than 992 (1024 - ``WIN_DEPTH``) in sequence number.

@@ -61,7 +61,8 @@ Validation and flush (south edge)
 Commit, decrement and release (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Commit slot 0 is older than slot 1 when both are valid. Field k of a slot occupies the bits of slot k in each bus.
+Commit slot 0 is older than slot 1 when both are valid. Either slot may be valid alone. Field k of a slot occupies the
+bits of slot k in each bus.
 
 =====================  =====  =========  =====================================================================
 ``cm_valid``           2      in         bit k: slot k holds a committed register-writing instruction
@@ -318,7 +319,7 @@ Commits pass three stages:
 
 * T0, the cycle of the transfer: valid slots are registered.
 * T1: each slot's result is folded to a 16-bit hash ``fold_16(result)`` and compared with the hash window. At the end
-  of T1 both slots enter the hash window, slot 0 first.
+  of T1 the valid slots enter the hash window, slot 0 first.
 * T2: a record is built for each valid, eligible slot and pushed into the training queue, slot 0 first, when train
   enable is 1 and no clear sweep is active.
 
@@ -401,9 +402,9 @@ E + 3                  the block leaves reset: the first cycle in which a transf
                        sweep runs from this cycle for 128 cycles
 =====================  ==================================================================================
 
-``ali_lane_alias`` is 0 after reset until the first result. The data outputs ``ali_preg``, ``ali_meta``,
-``flush_tag`` and ``fl_preg`` are undefined until their first valid after reset. The core rebuilds its own free list
-on the same reset, so every register starts free.
+``ali_lane_alias`` is 0 after reset until the first result. The data outputs ``ali_preg``, ``ali_meta`` and
+``fl_preg`` are undefined until their first valid after reset, and ``flush_tag`` of port i until the first transfer on
+port i. The core rebuilds its own free list on the same reset, so every register starts free.
 
 Protocol
 --------
@@ -412,9 +413,9 @@ The core must keep these rules; the block does not check them.
 
 * Rename presents ``ren_valid`` and the group's ``ren_preg`` three cycles after decode presents the group, or holds
   ``ren_valid`` low in that cycle to drop the group.
-* A physical register is allocated by rename only while it is free in the core's list: after reset, or after it was
-  shown on ``fl_*``, or after the core returned it itself (the ``ren_preg`` of an aliased lane, or a squashed
-  destination).
+* A physical register is allocated by rename only while it is free in the core's list: after reset, or from the cycle
+  in which it is shown on ``fl_*``, or after the core returned it itself (the ``ren_preg`` of an aliased lane, or a
+  squashed destination).
 * One decrement is sent for each kept alias, when its instruction is squashed or when the next instruction that writes
   the same architectural register commits.
 * One release request is sent for each conventional release of a mapping, and none for a register that is already
