@@ -216,7 +216,9 @@ bits   field           meaning
 
 A lookup of table t for lane j is issued in S1 when the group is valid, lane j is valid and eligible, predict
 enable is 1, bit t of the table mask is 1 and no clear sweep is active. A lookup that is issued and has no collision is
-*sound*. A collision is a training or sweep write to the same memory and word in the same cycle. For each table:
+*sound*. A lookup that meets, in the same cycle, a training write of the whole entry that it reads (same memory, word
+and half, not a useful-bit write) reads the entry being written. Any other training or sweep write to the same memory
+and word in the same cycle is a collision. For each table:
 
 * ``useful_t`` is the entry's useful bits when the lookup is sound and the parity holds, otherwise 0.
 * The table *hits* when the lookup is sound, the parity holds, the tag equals ``tag_t`` and the distance is not 0.
@@ -271,8 +273,10 @@ A lane aliased in S4 to register T keeps its alias when both hold:
 * ``count[T]`` + (kept lanes of the result now on ``ali_*`` that name T) + (lanes below j in G aliased in S4 to T)
   is at most 2.
 
-A lane that fails either test leaves S5 unaliased, with its own ``ren_preg`` as final register. Its window entry keeps
-the S4 target. At the end of S5 the free bit of the final register of each valid, unaliased lane is cleared.
+A lane that fails either test leaves S5 unaliased, with its own ``ren_preg`` as final register, and its window entry,
+while it is valid, takes that register. The count check of the group in S5 comes before the resolution of the group in
+S4 in the same cycle, so that a lane in S4 whose source is that entry is aliased to the refused lane's own register.
+At the end of S5 the free bit of the final register of each valid, unaliased lane is cleared.
 
 Result (out)
 ~~~~~~~~~~~~
@@ -346,7 +350,7 @@ case                                        write
 ==========================================  ===========================================================
 p > 0, correct                              table p: tag, D, min(C + 1, 7), useful min(u_p + 1, 3)
 p > 0, not correct, C > 0                   table p: tag, D, C - 1, useful u_p
-p > 0, not correct, C = 0, N > 0            table p: tag, N, 0, useful u_p
+p > 0, not correct, C = 0                   table p: tag, N, 0, useful u_p (with N = 0 the entry is empty)
 p = 0 or not correct, N > 0, some table     the first such table t: tag, N, 0, useful 0
 t > p enabled with u_t = 0
 p = 0 or not correct, N > 0, no such table  every enabled table t > p: useful bits alone, u_t - 1
@@ -463,8 +467,9 @@ does not take place as described.
      - The record is dropped.
      - ``counts``
    * - training write and lookup of one memory word
-     - The lookup misses in that table, for either entry of the word. The write takes place, and a lookup issued in
-       the next cycle sees it.
+     - A lookup of the entry that a full training write stores reads the entry being written. A lookup of the other
+       entry of the word, or one that meets a useful-bit write, misses in that table. The write takes place, and a
+       lookup issued in the next cycle sees it.
      - ``conflicts`` (``write_and_lookup``), ``tables``
    * - sweep write and lookup
      - The lookup misses.
