@@ -273,9 +273,17 @@ A lane aliased in S4 to register T keeps its alias when both hold:
 * ``count[T]`` + (kept lanes of the result now on ``ali_*`` that name T) + (lanes below j in G aliased in S4 to T)
   is at most 2.
 
-A lane that fails either test leaves S5 unaliased, with its own ``ren_preg`` as final register, and its window entry,
-while it is valid, takes that register. The count check of the group in S5 comes before the resolution of the group in
-S4 in the same cycle, so that a lane in S4 whose source is that entry is aliased to the refused lane's own register.
+A lane that fails either test is *refused*. It leaves S5 unaliased, with its own ``ren_preg`` as final register, and at
+the end of the next cycle, after that cycle's S4 invalidation, its window entry takes that register.
+
+A lane of the group in S4 whose alias comes, directly or through earlier lanes of its group, from the window entry of
+a lane that is refused in the same cycle is *redirected*. In S5 it is aliased to the refused lane's own register
+instead of T, and its window entry takes that register before the resolution of the group in S4 in that cycle, which
+therefore sees the new register. A redirected lane skips both tests. It keeps its alias when at most two lanes below
+it in G are redirected through the same entry, and is refused otherwise, because that register was allocated to the
+refused lane and no other lane names it. For the other lanes of G, and for the release of T, a redirected lane counts
+as aliased in S4 to T.
+
 At the end of S5 the free bit of the final register of each valid, unaliased lane is cleared.
 
 Result (out)
@@ -470,7 +478,11 @@ does not take place as described.
      - A lookup of the entry that a full training write stores reads the entry being written. A lookup of the other
        entry of the word, or one that meets a useful-bit write, misses in that table. The write takes place, and a
        lookup issued in the next cycle sees it.
-     - ``conflicts`` (``write_and_lookup``), ``tables``
+     - ``conflicts`` (``write_and_lookup``), ``tables``, ``depth32``, ``depth96``
+   * - count check refusal and the resolution in S4 of a lane aliased through the refused lane's entry
+     - The lane in S4 is redirected in S5 to the refused lane's own register, and the refused lane's entry takes that
+       register at the end of the next cycle (see Count check).
+     - ``counts``, ``depth32``, ``depth96``
    * - sweep write and lookup
      - The lookup misses.
      - ``conflicts`` (``packet_in_traffic``), ``config``

@@ -10,7 +10,7 @@ count of the live aliases on each physical register holds the register's release
 Commits train the predictor.
 
 REP is one flat level, ``rep``, on the ASAP7 PDK with the seven-layer stack (M1 to M7), clocked at 850 MHz
-(1.1765 ns). At the built window depth of 32 it synthesizes to 68,428 standard cells and 18 table memories
+(1.1765 ns). At the built window depth of 32 it synthesizes to 74,472 standard cells and 18 table memories
 (``fakeregfile_128x64``). It takes one group a cycle without stalls and returns each group's result on ``ali_*`` six
 cycles after decode presented it. The ports, the configuration registers and the behaviour seen at them are specified
 in *REP interface*, and this document does not repeat them.
@@ -61,7 +61,10 @@ RTL of the same commit was synthesized once more with the hierarchy kept (``read
 ``synth`` without ``-flatten``) and otherwise the settings of ``flow/synth.tcl``. That run is not part of the flow,
 and its script is not kept. It gives 69,349 standard cells, 921 (1.3%) more than the flat netlist, because no logic
 is shared or removed across the boundaries of the units. After the training queue's read select was recoded as
-one-hot places (r18, commit f19a3a7), the flat netlist has 67,599 standard cells, 8,396 of them flip-flops.
+one-hot places (r18, commit f19a3a7), the flat netlist has 67,599 standard cells, 8,396 of them flip-flops. The
+mends to the refused lane's entry, the lookup of an entry being written and the emptied entry (r30) bring it to 74,472
+standard cells, 8,725 of them flip-flops, mostly for the correction port of the producer window, the register of the
+written entry in each table and the redirection in S5. The table below is of the hierarchical run before them.
 
 ================================  ========  ============  ===========  ========
 module                            planned   synthesized   flip-flops   buffers
@@ -132,7 +135,17 @@ out    ``rep_alias``   output register to ``ali_*`` port                    385
 S3 collapses chains on lane numbers rather than on registers. Every source points to an earlier lane or to the window,
 so S3 records for each lane the root lane whose source is the window or which has no source. S4 then makes one window
 read and one liveness check per root and gives each lane the final register of its root, which keeps S4 to one
-register-to-register cycle. Each lane's S2 result (the 7-bit predicted distance and 18 bits of its record) crosses
+register-to-register cycle.
+
+The count check decides late in S5, and the window fill and the bypass into S4 cannot wait for it. Both therefore take
+a lane's S4 target, and a lane that S5 refuses is mended one cycle later from the result registers: its window entry
+is rewritten with its own register, a read of that entry in S3 in the same cycle takes the new value, and a lane of
+the next group that was aliased through the entry is redirected in S5 to the same register. A refused lane's own
+register holds the value that its target was predicted to hold, so aliasing goes on through it. An entry that kept a
+refused target would pass that target on to every later instance of a loop, each refused in turn, and the register
+would stay named in S4 and unreleased while the loop ran.
+
+Each lane's S2 result (the 7-bit predicted distance and 18 bits of its record) crosses
 the memory block eastwards on M6 to ``rep_alias``.
 
 Training, counts and validation
@@ -217,9 +230,12 @@ address and enable, write address and enable, 32 data bits and four mask nets), 
 
 The memories have no reset. A clear sweep writes zero to one word of all 18 memories a cycle through the write buses,
 with a full mask, and covers the 128 words in 128 cycles (150.6 ns). It runs after every reset and after a clear
-command. A lookup that meets a training or sweep write to the same word in the same cycle is a collision, and the bank
-treats it as a miss in that table. The testbench model of the memory returns the word being written in that case, so a
-bank that omitted the collision check would report a hit that the reference model does not. A parity error is also a
+command. A lookup that meets a full training write of the entry that it reads takes that entry from the write bus
+through a register of its own, because an entry trained in every cycle would otherwise never be found and would be
+allocated again on every commit. A lookup that meets any other training or sweep write to the same word in the same
+cycle is a collision, and the bank treats it as a miss in that table. The testbench model of the memory returns the
+word being written in that case, so a bank that omitted the collision check would report a hit that the reference
+model does not. A parity error is also a
 miss. Parity covers bits 28:0 and not the useful bits, so a useful-bit write leaves the parity correct.
 
 The kit's Liberty for the memory is typical-only (0.7 V, 25 C). Setup at SS applies a 10% derate to it, and the figures
@@ -303,7 +319,7 @@ Outline
 ~~~~~~~
 
 The outline was fixed at RTL freeze (commit 22337b6) from the synthesized area at 50% starting utilization, counting
-standard cells and memories over the core area. The floorplan stage derives it from the netlist that it reads.
+standard cells and memories over the core area. The floorplan stage sets it as fixed then, whatever netlist it reads.
 
 ==========================  ==================================================  ============
 item                        basis                                               area (um2)
@@ -320,7 +336,9 @@ This gives a core of 211.680 x 131.760 um (27,891 um2, aspect 1.607, 50.1% at si
 216.000 x 136.080 um (29,393 um2), with the core inset by 2.16 um on every side.
 
 The first outline, 204.864 x 127.98 um, came from the estimate of 50,000 cells and was replaced at freeze (see
-`Size`_).
+`Size`_). The RTL changes after freeze add standard cells to the same outline. The netlist of the mends to the refused
+lane's entry, the lookup of an entry being written and the emptied entry (r30) fills it to 53.1% at the floorplan
+(9,761 um2 of standard cells).
 
 Placement
 ~~~~~~~~~

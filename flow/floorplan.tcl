@@ -27,15 +27,13 @@ foreach inst [$block getInsts] {
 }
 
 # core and die
-# Both core sides are whole multiples of 2.16 um, the common step of the 0.27 um rows and the 0.048 um M4
-# tracks, so that rows, macro pins and pin tracks line up from the core origin on.
-set utilization 0.50
-set aspect 1.6
-set step 2.16
+# The outline is the one fixed at RTL freeze (22337b6), sized then from the synthesized area at 50% starting
+# utilization, so later RTL changes fill it a little more. Both core sides are whole multiples of 2.16 um, the common
+# step of the 0.27 um rows and the 0.048 um M4 tracks, so that rows, macro pins and pin tracks line up from the core
+# origin on.
+set core_width 211.680
+set core_height 131.760
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $step) * $step}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $step) * $step}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -53,11 +51,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set report [open $build_dir/reports/floorplan.rpt w]
 puts $report [format "standard cell area     %10.1f um2" $cell_area]
 puts $report [format "macro area (%2d)        %10.1f um2" $macro_count $macro_area]
-puts $report [format "starting utilization   %10.2f" $utilization]
 puts $report [format "core                   %10.3f x %.3f um (aspect %.3f)" \
   $core_width $core_height [expr {$core_width / $core_height}]]
 puts $report [format "die                    %10.3f x %.3f um" $die_width $die_height]
-puts $report [format "utilization at sizing  %10.3f" \
+puts $report [format "starting utilization   %10.3f" \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
 

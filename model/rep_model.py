@@ -272,7 +272,9 @@ class RepModel:
             memory_writes = [(memory, self.sweep_word, 0, WORD_MASK) for memory in range(LANES * TABLES)]
         else:
             memory_writes = self.write_stage
-        written = {(memory, word) for memory, word, _, _ in memory_writes}
+        written = {}
+        for memory, word, data, mask in memory_writes:
+            written.setdefault((memory, word), []).append((data, mask))
 
         # decode
         dec_valid = value("dec_valid", 1)
@@ -321,6 +323,23 @@ class RepModel:
             next_s4 = dict(self.s3, pregs=[field(value("ren_preg", 48), j, 8) for j in range(LANES)])
             next_s4["sources"] = self.sources(self.s3["valid"], self.s3["predicted"])
 
+        # s5 redirection through the entries of lanes refused in the cycle before, ahead of s4 resolution, which
+        # reads the redirected lanes' entries
+        refused = self.out["refused"] if self.out is not None else {}
+        if self.s5 is not None and not recover:
+            self.s5["redirect"] = {}
+            for j, via in enumerate(self.s5["via"]):
+                if via in refused:
+                    self.s5["redirect"][j] = refused[via]
+                    self.window_preg[self.s5["seqs"][j]] = refused[via]
+
+        # s5 count check
+        next_out = None
+        free_clears = []
+        in_flight = self.out["targets"] if self.out is not None else []
+        if self.s5 is not None and not recover:
+            next_out, free_clears = self.count_check(self.s5, in_flight)
+
         # s4 resolution and window
         next_s5 = None
         if recover:
@@ -331,12 +350,10 @@ class RepModel:
         elif self.s4 is not None:
             next_s5 = self.resolve(self.s4)
 
-        # s5 count check
-        next_out = None
-        free_clears = []
-        in_flight = self.out["targets"] if self.out is not None else []
-        if self.s5 is not None and not recover:
-            next_out, free_clears = self.count_check(self.s5, in_flight)
+        # the entries of lanes refused in the cycle before take their own register, after this cycle's invalidation
+        if self.out is not None:
+            for seq, register in self.out["corrections"]:
+                self.window_preg[seq] = register
 
         # release decision
         blocked = set(in_flight)
@@ -441,7 +458,8 @@ class RepModel:
     # stages
 
     def lookup(self, keys, lane, dst, table_mask, written):
-        """Provider, distance, confidence and useful bits of one lane; keys[t] is (index, tag with dst 0)."""
+        """Provider, distance, confidence and useful bits of one lane; keys[t] is (index, tag with dst 0), and
+        written maps (memory, word) to the (data, mask) writes at the end of the cycle."""
         provider = 0
         distance = 0
         confidence = 0
@@ -451,9 +469,16 @@ class RepModel:
                 continue
             index, tag = keys[table]
             memory = memory_number(lane, table)
-            if (memory, index >> 1) in written:
-                continue
-            entry = self.tables[memory][index >> 1] >> (32 * (index & 1)) & 0xFFFFFFFF
+            shift = 32 * (index & 1)
+            word = self.tables[memory][index >> 1]
+
+            # a full write of the entry itself is read through, any other write to the word is a collision
+            writes = written.get((memory, index >> 1), [])
+            if writes:
+                if len(writes) > 1 or writes[0][1] != 0xFFFFFFFF << shift:
+                    continue
+                word = writes[0][0]
+            entry = word >> shift & 0xFFFFFFFF
             if entry >> 31 != parity(entry):
                 continue
             useful[table - 1] = entry >> 29 & 3
@@ -487,20 +512,33 @@ class RepModel:
         seqs = []
         targets = []
         finals = []
+        vias = []
         ahead = 0
+
+        # lanes of the group in s5 that can still be refused, by sequence number
+        pending = {}
+        if self.s5 is not None:
+            for k in range(LANES):
+                if self.s5["valid"] >> k & 1 and self.s5["targets"][k] is not None:
+                    pending[self.s5["seqs"][k]] = k
+
         for j in range(LANES):
             seqs.append((self.next_seq + ahead) & SEQUENCE_MASK)
             target = None
+            via = None
             source = group["sources"][j]
             if alias_enable and valid >> j & 1 and source is not None:
                 kind, number = source
                 if kind == "lane":
                     target = finals[number]
+                    via = vias[number]
                 else:
                     seq = (self.next_seq - number) & SEQUENCE_MASK
                     if self.window_valid[seq] and self.window_preg[seq] not in own:
                         target = self.window_preg[seq]
+                        via = pending.get(seq)
             targets.append(target)
+            vias.append(via)
             finals.append(pregs[j] if target is None else target)
             if valid >> j & 1:
                 ahead += 1
@@ -516,27 +554,40 @@ class RepModel:
                 self.window_valid[seqs[j]] = True
                 self.window_preg[seqs[j]] = finals[j]
         self.next_seq = (self.next_seq + ahead) & SEQUENCE_MASK
-        return {"valid": valid, "records": group["records"], "pregs": pregs, "targets": targets, "seqs": seqs}
+        return {"valid": valid, "records": group["records"], "pregs": pregs, "targets": targets, "seqs": seqs,
+                "via": vias}
 
     def count_check(self, group, in_flight):
-        """S5: the result register and the free bits to clear."""
+        """S5: the result, with the refused lanes and their window corrections, and the free bits to clear."""
         valid = group["valid"]
         pregs = group["pregs"]
         own = {pregs[j] for j in range(LANES) if valid >> j & 1}
+        redirect = group.get("redirect", {})
         alias = 0
         finals = []
         kept = []
         free_clears = []
+        refused = {}
+        corrections = []
         for j in range(LANES):
             target = group["targets"][j]
             final = pregs[j]
-            if target is not None:
+            if j in redirect:
+                shared = sum(1 for i in range(j) if i in redirect and group["via"][i] == group["via"][j])
+                keep = shared <= MAXIMUM_LOAD
+                target = redirect[j]
+            elif target is not None:
                 live = target in own or not (self.held[target] or self.free[target])
                 load = self.counts[target] + in_flight.count(target) + group["targets"][:j].count(target)
-                if live and load <= MAXIMUM_LOAD:
+                keep = live and load <= MAXIMUM_LOAD
+            if target is not None:
+                if keep:
                     alias |= 1 << j
                     final = target
                     kept.append(target)
+                else:
+                    refused[j] = final
+                    corrections.append((group["seqs"][j], final))
             if valid >> j & 1 and not alias >> j & 1:
                 free_clears.append(final)
             finals.append(final)
@@ -544,7 +595,8 @@ class RepModel:
         for j in range(LANES):
             provider, distance, confidence, useful = group["records"][j]
             meta.append(make_meta(group["seqs"][j], provider, distance, confidence, useful))
-        result = {"alias": alias, "pregs": finals, "meta": meta, "targets": kept}
+        result = {"alias": alias, "pregs": finals, "meta": meta, "targets": kept, "refused": refused,
+                  "corrections": corrections}
         return result, free_clears
 
     @staticmethod
@@ -639,7 +691,7 @@ class RepModel:
                 full(provider, distance, min(confidence + 1, 7), min(useful[provider - 1] + 1, 3))
             elif confidence > 0:
                 full(provider, distance, confidence - 1, useful[provider - 1])
-            elif nearest:
+            else:
                 full(provider, nearest, 0, useful[provider - 1])
 
         if not record["correct"] and nearest:
@@ -687,6 +739,18 @@ class RepModel:
         if self.s5 is not None:
             pending += self.s5["targets"].count(register)
         return pending
+
+    def s5_targets(self):
+        """Per lane of the group in S5, the register that the lane was aliased to in S4, or None."""
+        return list(self.s5["targets"]) if self.s5 is not None else [None] * LANES
+
+    def table_writes(self):
+        """Table writes at the end of the current cycle outside reset, as (lane, table, word, data, mask)."""
+        if self.sweep_word is not None:
+            return [(memory // TABLES, memory % TABLES + 1, self.sweep_word, 0, WORD_MASK)
+                    for memory in range(LANES * TABLES)]
+        return [(memory // TABLES, memory % TABLES + 1, word, data, mask)
+                for memory, word, data, mask in self.write_stage]
 
     def window_entry(self, seq):
         """Physical register of a valid producer window entry, or None."""

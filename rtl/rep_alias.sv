@@ -42,6 +42,7 @@ module rep_alias
   logic [5:0] s3_root [6];
   logic [5:0] s3_written [6];
   logic [5:0] s3_filling [6];
+  logic [5:0] read_killed;
   logic [2:0] written_count;
   logic [47:0] s3_read_preg;
   logic [6*POS_BITS-1:0] s3_read_position;
@@ -56,6 +57,7 @@ module rep_alias
   logic [2:0] s4_count;
   logic [47:0] s4_ren_preg;
   logic [47:0] s4_read_preg;
+  logic [5:0] s4_read_killed;
   logic [5:0] s4_read_valid;
   logic [5:0] s4_written [6];
   logic [5:0] s4_in_group;
@@ -74,6 +76,7 @@ module rep_alias
   logic [7:0] final_preg [6];
   logic [5:0] s4_aliased;
   logic [5:0] s4_own;
+  logic [5:0] s4_via [6];
   logic [META_BITS*LANES-1:0] s4_meta;
 
   logic s5_valid;
@@ -85,9 +88,17 @@ module rep_alias
   logic [META_BITS*LANES-1:0] s5_meta;
   logic [5:0] s5_slot_lane [6];
   logic [2:0] s5_count;
+  logic [5:0] s5_via [6];
   logic s5_clock;
 
   logic [47:0] fill_preg;
+  logic [5:0] fill_match;
+  logic [5:0] refused;
+  logic [5:0] redirected;
+  logic [47:0] redirect_preg;
+  logic [47:0] s5_effective;
+  logic [5:0] correct_slots;
+  logic [47:0] correct_preg;
   logic [14:0] s5_same;
   logic [11:0] lookup_count;
   logic [5:0] lookup_held;
@@ -98,6 +109,8 @@ module rep_alias
   logic result_clock;
   logic [5:0] result_lane_valid;
   logic [14:0] result_same;
+  logic [5:0] result_aliased;
+  logic [5:0] result_slot_lane [6];
 
   // s3: lane ranks and sources
   // the rank is summed as a tree because it lies on the window read path
@@ -195,6 +208,7 @@ module rep_alias
     .read_position    (s3_read_position),
     .read_preg        (read_preg),
     .read_valid       (read_valid),
+    .read_killed      (read_killed),
     .group_valid      (s4_valid),
     .lane_valid       (s4_lane_valid),
     .ren_preg         (s4_ren_preg),
@@ -202,6 +216,9 @@ module rep_alias
     .fill_valid       (s5_valid),
     .fill_count       (s5_count),
     .fill_preg        (fill_preg),
+    .fill_match       (fill_match),
+    .correct_slots    (correct_slots),
+    .correct_preg     (correct_preg),
     .recover          (ren_recover),
     .recover_sequence (ren_recover_seq)
   );
@@ -229,6 +246,7 @@ module rep_alias
     s4_count <= s3_count;
     s4_ren_preg <= ren_preg;
     s4_read_preg <= s3_read_preg;
+    s4_read_killed <= read_killed;
     s4_read_valid <= read_valid;
     s4_written <= s3_written;
     s4_in_group <= s3_in_group;
@@ -249,33 +267,36 @@ module rep_alias
   // producers
   // the group in s5 wrote its entries and applied its invalidation after the s3 read, so both are taken here
   always_comb begin
+    // both candidates are compared, so that the redirection only selects
     for (int written = 0; written < 6; written++) begin
-      written_own[written] = 1'b0;
+      logic own_target;
+      logic own_redirect;
+      own_target = 1'b0;
+      own_redirect = 1'b0;
       for (int lane = 0; lane < 6; lane++) begin
-        written_own[written] = written_own[written] | (s4_lane_valid[lane] & (s5_target[8*written +: 8] == s4_ren_preg[8*lane +: 8]));
+        own_target = own_target | (s4_lane_valid[lane] & (s5_target[8*written +: 8] == s4_ren_preg[8*lane +: 8]));
+        own_redirect = own_redirect | (s4_lane_valid[lane] & (redirect_preg[8*written +: 8] == s4_ren_preg[8*lane +: 8]));
       end
+      written_own[written] = redirected[written] ? own_redirect : own_target;
     end
 
     for (int lane = 0; lane < 6; lane++) begin
       logic [7:0] read;
       logic read_own;
-      logic read_killed;
       logic [7:0] written_preg;
       logic bypass;
 
       read = s4_read_preg[8*lane +: 8];
       read_own = 1'b0;
-      read_killed = 1'b0;
       written_preg = 8'd0;
       for (int other = 0; other < 6; other++) begin
         read_own = read_own | (s4_lane_valid[other] & (read == s4_ren_preg[8*other +: 8]));
-        read_killed = read_killed | (s5_valid & s5_lane_valid[other] & (read == s5_ren_preg[8*other +: 8]));
-        written_preg = written_preg | ({8{s4_written[lane][other]}} & s5_target[8*other +: 8]);
+        written_preg = written_preg | ({8{s4_written[lane][other]}} & s5_effective[8*other +: 8]);
       end
 
       bypass = |s4_written[lane];
       producer_preg[lane] = bypass ? written_preg : read;
-      producer_valid[lane] = bypass ? ~(|(s4_written[lane] & written_own)) : (s4_read_valid[lane] & ~read_own & ~read_killed);
+      producer_valid[lane] = bypass ? ~(|(s4_written[lane] & written_own)) : (s4_read_valid[lane] & ~read_own & ~s4_read_killed[lane]);
     end
   end
 
@@ -295,8 +316,10 @@ module rep_alias
         root = s4_root[lane];
       end
       final_preg[lane] = 8'd0;
+      s4_via[lane] = 6'd0;
       for (int lower = 0; lower <= lane; lower++) begin
         final_preg[lane] = final_preg[lane] | ({8{root[lower]}} & root_preg[lower]);
+        s4_via[lane] = s4_via[lane] | ({6{root[lower] & window_alias[lower]}} & s4_written[lower] & s5_aliased);
       end
       s4_aliased[lane] = chained | window_alias[lane];
       // a chain whose root is unaliased names a ren_preg of the group, which the count check takes as live
@@ -333,17 +356,48 @@ module rep_alias
     s5_meta <= s4_meta;
     s5_slot_lane <= s4_slot_lane;
     s5_count <= s4_count;
+    s5_via <= s4_via;
     for (int lane = 0; lane < 6; lane++) begin
       s5_target[8*lane +: 8] <= final_preg[lane];
     end
   end
 
-  // s5: window fill in order of valid lanes
+  // s5: redirection to the own register of a lane refused in the cycle before
+  // the result group is the one that was in s5 then, and its refused lanes show their own register on ali_preg
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      refused[lane] = ali_valid & result_lane_valid[lane] & result_aliased[lane] & ~ali_lane_alias[lane];
+    end
+    for (int lane = 0; lane < 6; lane++) begin
+      redirected[lane] = |(s5_via[lane] & refused);
+      redirect_preg[8*lane +: 8] = 8'd0;
+      for (int other = 0; other < 6; other++) begin
+        redirect_preg[8*lane +: 8] = redirect_preg[8*lane +: 8] | ({8{s5_via[lane][other]}} & ali_preg[8*other +: 8]);
+      end
+      s5_effective[8*lane +: 8] = redirected[lane] ? redirect_preg[8*lane +: 8] : s5_target[8*lane +: 8];
+    end
+  end
+
+  // s5: window fill in order of valid lanes, with the s4 group's invalidation of each filled entry
   always_comb begin
     fill_preg = 48'd0;
+    fill_match = 6'd0;
     for (int slot = 0; slot < 6; slot++) begin
       for (int lane = 0; lane < 6; lane++) begin
-        fill_preg[8*slot +: 8] = fill_preg[8*slot +: 8] | ({8{s5_slot_lane[slot][lane]}} & s5_target[8*lane +: 8]);
+        fill_preg[8*slot +: 8] = fill_preg[8*slot +: 8] | ({8{s5_slot_lane[slot][lane]}} & s5_effective[8*lane +: 8]);
+        fill_match[slot] = fill_match[slot] | (s5_slot_lane[slot][lane] & written_own[lane]);
+      end
+    end
+  end
+
+  // result: refused lanes correct their window entries
+  always_comb begin
+    correct_slots = 6'd0;
+    correct_preg = 48'd0;
+    for (int slot = 0; slot < 6; slot++) begin
+      for (int lane = 0; lane < 6; lane++) begin
+        correct_slots[slot] = correct_slots[slot] | (result_slot_lane[slot][lane] & refused[lane]);
+        correct_preg[8*slot +: 8] = correct_preg[8*slot +: 8] | ({8{result_slot_lane[slot][lane]}} & ali_preg[8*lane +: 8]);
       end
     end
   end
@@ -392,6 +446,8 @@ module rep_alias
       logic fits;
       logic clearing;
       logic blocked;
+      logic [2:0] shared;
+      logic fits_redirected;
 
       named = 12'd0;
       clearing = 1'b0;
@@ -417,8 +473,17 @@ module rep_alias
       fits = ((count == 2'd0) & ~at_least[2]) | ((count == 2'd1) & ~at_least[1]) | ((count == 2'd2) & ~at_least[0]);
       // an unaliased lane of the result clears its free bit at the end of this cycle, so it already counts as clear
       blocked = lookup_held[lane] | (lookup_free[lane] & ~clearing);
-      s5_keep[lane] = s5_aliased[lane] & (s5_own[lane] | ~blocked) & fits;
-      s5_final[8*lane +: 8] = s5_keep[lane] ? s5_target[8*lane +: 8] : s5_ren_preg[8*lane +: 8];
+
+      // a redirected lane names a register of the result group's refused lane, which only lanes redirected through
+      // the same entry can name
+      shared = 3'd0;
+      for (int lower = 0; lower < lane; lower++) begin
+        shared = shared + 3'(redirected[lower] & (|(s5_via[lower] & s5_via[lane])));
+      end
+      fits_redirected = shared <= 3'd2;
+
+      s5_keep[lane] = s5_aliased[lane] & (redirected[lane] ? fits_redirected : (s5_own[lane] | ~blocked) & fits);
+      s5_final[8*lane +: 8] = s5_keep[lane] ? s5_effective[8*lane +: 8] : s5_ren_preg[8*lane +: 8];
     end
   end
 
@@ -455,6 +520,8 @@ module rep_alias
     ali_meta <= s5_meta;
     result_lane_valid <= s5_lane_valid;
     result_same <= s5_same;
+    result_aliased <= s5_aliased;
+    result_slot_lane <= s5_slot_lane;
   end
 
 endmodule

@@ -25,6 +25,11 @@ module rep_bank
   logic                    s2_clk;
   logic [TABLES-1:0]       s1_issue;
   logic [TABLES-1:0]       s1_collision;
+  logic [TABLES-1:0]       s1_forward;
+  logic [TABLES-1:0]       s1_forward_hit;
+  logic [TABLES-1:0][1:0]  s1_forward_useful;
+  logic [TABLES-1:0][2:0]  s1_forward_confidence;
+  logic [TABLES-1:0][6:0]  s1_forward_distance;
   logic [TABLES-1:0]       s1_half;
   logic [TABLES-1:0][18:0] s1_tag;
   logic [TABLES-1:0]       hit;
@@ -59,8 +64,12 @@ module rep_bank
     logic [63:0] write_data;
     logic [63:0] write_mask;
     logic [63:0] read_data;
+    logic        own_entry;
+    entry_t      stored;
     logic        sound;
     logic        intact;
+    logic        stored_hit;
+    logic        forwarded;
 
     // write port, the sweep ahead of training
     assign select[0] = write_bus[k][0].valid & (write_bus[k][0].lane == 3'(LANE));
@@ -87,19 +96,38 @@ module rep_bank
     );
 
     // s1: lookup state and collision
+    // a lookup of the entry that a full training write stores takes that entry, since an entry trained in every
+    // cycle would otherwise never be found
+    assign own_entry = !sweep_active & (|select) & !chosen.useful_only & (chosen.word == read_word[k]) &
+                       (chosen.half == read_half[k]);
+
     always_ff @(posedge s1_clk) begin
       s1_issue[k] <= read_enable[k];
-      s1_collision[k] <= write_enable & (write_word == read_word[k]);
+      s1_collision[k] <= write_enable & (write_word == read_word[k]) & !own_entry;
+      s1_forward[k] <= own_entry;
       s1_half[k] <= read_half[k];
       s1_tag[k] <= read_tag[k];
     end
 
+    // the written entry's tag is compared here, so that s2 keeps only the fields that it selects
+    always_ff @(posedge s1_clk) begin
+      s1_forward_hit[k] <= (chosen.entry.tag == read_tag[k]) & (chosen.entry.distance != '0);
+      s1_forward_useful[k] <= chosen.entry.useful;
+      s1_forward_confidence[k] <= chosen.entry.confidence;
+      s1_forward_distance[k] <= chosen.entry.distance;
+    end
+
     // s2: half select, parity and tag
-    assign entry[k] = s1_half[k] ? read_data[63:32] : read_data[31:0];
-    assign sound = s1_issue[k] & !s1_collision[k];
-    assign intact = sound & (parity_of(entry[k]) == entry[k].parity);
-    assign hit[k] = intact & (entry[k].tag == s1_tag[k]) & (entry[k].distance != '0);
-    assign useful[k] = intact ? entry[k].useful : 2'b0;
+    assign stored = s1_half[k] ? read_data[63:32] : read_data[31:0];
+    assign forwarded = s1_issue[k] & s1_forward[k];
+    assign sound = s1_issue[k] & !s1_collision[k] & !s1_forward[k];
+    assign intact = sound & (parity_of(stored) == stored.parity);
+    assign stored_hit = intact & (stored.tag == s1_tag[k]) & (stored.distance != '0);
+    assign hit[k] = stored_hit | (forwarded & s1_forward_hit[k]);
+    assign useful[k] = forwarded ? s1_forward_useful[k] : intact ? stored.useful : 2'b0;
+    assign entry[k] = '{parity: 1'b0, useful: useful[k],
+                        confidence: s1_forward[k] ? s1_forward_confidence[k] : stored.confidence,
+                        distance: s1_forward[k] ? s1_forward_distance[k] : stored.distance, tag: s1_tag[k]};
     assign confident[k] = entry[k].confidence >= threshold;
   end
 

@@ -401,7 +401,7 @@ module rep_train
         assign allocate[t] = missed & free[t] & !(|free[t-1:0]);
       end
       assign age[t] = missed & !(|free) & above[t] & table_mask[t];
-      assign write[t] = (owner[t] & table_mask[t] & (keep_distance | (item.nearest != 7'd0))) | allocate[t] | age[t];
+      assign write[t] = (owner[t] & table_mask[t]) | allocate[t] | age[t];
 
       always_comb begin
         if (owner[t] & item.correct)

@@ -14,6 +14,7 @@ module rep_window
   input  logic [6*POS_BITS-1:0] read_position,
   output logic [47:0]           read_preg,
   output logic [5:0]            read_valid,
+  output logic [5:0]            read_killed,
   input  logic                  group_valid,
   input  logic [5:0]            lane_valid,
   input  logic [47:0]           ren_preg,
@@ -21,6 +22,9 @@ module rep_window
   input  logic                  fill_valid,
   input  logic [2:0]            fill_count,
   input  logic [47:0]           fill_preg,
+  input  logic [5:0]            fill_match,
+  input  logic [5:0]            correct_slots,
+  input  logic [47:0]           correct_preg,
   input  logic                  recover,
   input  logic [SEQ_BITS-1:0]   recover_sequence
 );
@@ -30,16 +34,17 @@ module rep_window
   logic [POS_BITS:0]   ahead_sum;
   logic [POS_BITS-1:0] ahead_next;
   logic [POS_BITS-1:0] fill_position;
+  logic [POS_BITS-1:0] correct_position;
   logic [WIN_DEPTH-1:0] position_hot;
   logic [WIN_DEPTH-1:0] fill_hot;
+  logic [WIN_DEPTH-1:0] correct_hot;
   logic update;
 
-  logic [WIN_DEPTH-1:0] entry_bit [8];
   logic [WIN_DEPTH-1:0] entry_valid;
   logic [WIN_DEPTH-1:0] entry_match;
   logic [WIN_DEPTH-1:0] claim;
   logic [WIN_DEPTH-1:0] fill_enable;
-  logic [5:0] fill_match;
+  logic [WIN_DEPTH-1:0] entry_bit [8];
 
   logic rewind_pending;
   logic [SEQ_BITS-1:0] rewind_base;
@@ -73,6 +78,7 @@ module rep_window
     for (int p = 0; p < WIN_DEPTH; p++) begin
       position_hot[p] = position == POS_BITS'(p);
       fill_hot[p] = fill_position == POS_BITS'(p);
+      correct_hot[p] = correct_position == POS_BITS'(p);
     end
   end
 
@@ -152,24 +158,19 @@ module rep_window
 
   always_ff @(posedge clk) begin
     fill_position <= position;
+    correct_position <= fill_position;
   end
 
   // entries
   // s4 claims the entries of its group in the valid bits, and s5 fills their registers one cycle later.
-  // an entry being filled is compared with the s4 group through its slot.
-  always_comb begin
-    for (int slot = 0; slot < 6; slot++) begin
-      fill_match[slot] = 1'b0;
-      for (int lane = 0; lane < 6; lane++) begin
-        fill_match[slot] = fill_match[slot] | (lane_valid[lane] & (fill_preg[8*slot +: 8] == ren_preg[8*lane +: 8]));
-      end
-    end
-  end
+  // an entry being filled is compared with the s4 group through its slot, and rep_alias gives that compare.
 
   for (genvar p = 0; p < WIN_DEPTH; p++) begin : g_entry
     logic [5:0] claim_hit;
     logic [5:0] fill_hit;
     logic [7:0] fill_data;
+    logic [5:0] correct_hit;
+    logic [7:0] correct_data;
     logic entry_clock;
     logic [7:0] stored;
     logic stored_match;
@@ -177,6 +178,7 @@ module rep_window
     for (genvar slot = 0; slot < 6; slot++) begin : g_slot
       assign claim_hit[slot] = position_hot[(p - slot + WIN_DEPTH) % WIN_DEPTH] & (group_count > 3'(slot));
       assign fill_hit[slot] = fill_hot[(p - slot + WIN_DEPTH) % WIN_DEPTH] & (fill_count > 3'(slot));
+      assign correct_hit[slot] = correct_hot[(p - slot + WIN_DEPTH) % WIN_DEPTH] & correct_slots[slot];
     end
 
     assign claim[p] = |claim_hit;
@@ -184,24 +186,28 @@ module rep_window
 
     always_comb begin
       fill_data = 8'd0;
+      correct_data = 8'd0;
       for (int slot = 0; slot < 6; slot++) begin
         fill_data = fill_data | ({8{fill_hit[slot]}} & fill_preg[8*slot +: 8]);
+        correct_data = correct_data | ({8{correct_hit[slot]}} & correct_preg[8*slot +: 8]);
       end
     end
 
     rep_cg u_entry_gate (
       .clk     (clk),
-      .enable  (fill_enable[p] | rst),
+      .enable  (fill_enable[p] | (|correct_hit) | rst),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
 
+    // a refused lane's entry is corrected one cycle after its fill, and a fill never meets a correction
     always_ff @(posedge entry_clock) begin
-      stored <= fill_data;
+      stored <= fill_enable[p] ? fill_data : correct_data;
     end
 
+    // a read sees this cycle's correction, and the invalidation compares the register before it
     for (genvar b = 0; b < 8; b++) begin : g_bit
-      assign entry_bit[b][p] = stored[b];
+      assign entry_bit[b][p] = (|correct_hit) ? correct_data[b] : stored[b];
     end
 
     always_comb begin
@@ -247,6 +253,7 @@ module rep_window
         read_preg[8*lane + b] = |(read_hot & entry_bit[b]);
       end
       read_valid[lane] = |(read_hot & entry_valid);
+      read_killed[lane] = update & (|(read_hot & entry_match));
     end
   end
 

@@ -1071,6 +1071,7 @@ def tables_run():
         run.traffic(90)
     core.load([producer, second, idle, idle, producer, first, idle, idle])
     run.traffic(200)
+    written_entry(run)
     return run
 
 
@@ -1105,6 +1106,8 @@ def counts_run():
     # decrement ports alone on a count of 2, and in every pair on a count of 3
     held_register(run, 2, [[port] for port in range(RELEASE_PORTS)])
     held_register(run, 3, [list(pair) for pair in itertools.combinations(range(RELEASE_PORTS), 2)])
+    refused_entry(run)
+    corrected_entry(run)
     return run
 
 
@@ -1267,6 +1270,7 @@ def train_run():
     core.validation_delay = (1, 5)
     core.wrong_rate = 0.05
     run.traffic(500)
+    emptied_entry(run)
     return run
 
 
@@ -1394,7 +1398,7 @@ def aliases_run():
     core.present = "random"
     core.decode_rate = 0.85
     run.watch = watch
-    run.traffic(5000, until=lambda: not any(pending.values()))
+    run.traffic(9000, until=lambda: not any(pending.values()))
     run.watch = None
     core.on_decode = None
     missing = sum(map(len, pending.values()))
@@ -1456,7 +1460,7 @@ def reuse_run():
 
         core.load(program)
         core.on_decode = reuse
-        run.traffic(2000, until=covered)
+        run.traffic(6000, until=covered)
         core.on_decode = None
         if pending:
             raise RuntimeError(f"reuse: {len(pending)} window entry and lane pairs never reused")
@@ -1569,6 +1573,219 @@ def distances_run():
     return run
 
 
+def cleared(run, threshold):
+    """Nothing in flight, a clear sweep, then the threshold given and every other setting at its reset value, with a
+    core that keeps to the program: no wrong values, squashes or stray transfers."""
+    core = run.core
+    for knob in ("recover_rate", "wrong_rate", "spurious_rate", "stray_rename_rate", "noalias_rate"):
+        setattr(core, knob, 0.0)
+    core.decrement_ports = None
+    core.on_decode = None
+    run.watch = None
+    drain(run)
+    core.packets[run.t] = (CONTROL, 0x77)
+    core.packets[run.t + 1] = (CLEAR, 1)
+    run.traffic(130)
+    core.packets[run.t] = (THRESHOLD, threshold)
+    run.traffic(1)
+    if run.model.sweep_active or run.model.threshold != threshold:
+        raise RuntimeError(f"{run.name}: cycle {run.t}: the sweep runs on or the threshold is not {threshold}")
+
+
+def refused_entry(run, limit=1500):
+    """Three groups in turn, back to back, each with one lane that writes register 1 and repeats the value of the
+    one before. At threshold 1 the lanes alias one register until its count is full. A lane refused by the count
+    leaves its own register in the window, so the lanes after it alias that register, and the full register, whose
+    release is requested meanwhile, is released within a few cycles of its last decrement."""
+    core = run.core
+    cleared(run, 1)
+    core.load([StaticGroup(0x780000 + 0x40 * k, 0x7800 + k, [Lane(1, source=1) if j == k else None
+                                                             for j in range(LANES)]) for k in range(3)])
+    core.decode_rate = 1.0
+    core.present = "first"
+    core.commit_width = COMMIT_SLOTS
+    core.commit_delay = (1, 1)
+    core.validation_delay = (1, 1)
+    model = run.model
+    start = run.t
+    state = {"refused": {}, "emptied": {}, "released": {}, "kept": 0}
+
+    # a refusal by the count, the aliases kept after the first one, and each full register's last decrement and
+    # release
+    def watch(outputs):
+        t = run.t
+        if state["refused"] and outputs["ali_valid"]:
+            state["kept"] += bin(outputs["ali_lane_alias"]).count("1")
+        for g in range(RELEASE_PORTS):
+            register = get(outputs["fl_preg"], g, 8)
+            if outputs["fl_valid"] >> g & 1 and register in state["refused"]:
+                state["released"].setdefault(register, t)
+        for register in state["refused"]:
+            if model.is_held(register) and model.count(register) == 0 and not model.in_flight(register):
+                state["emptied"].setdefault(register, t)
+        # one lane a group, so the lanes in flight to a target are those on ali_* and the lane itself
+        for target in model.s5_targets():
+            if target is None or model.is_held(target) or model.is_free(target):
+                continue
+            if model.count(target) + model.in_flight(target) - 1 > 2:
+                state["refused"].setdefault(target, t)
+
+    def done():
+        return len(state["released"]) >= 20 and state["kept"] > 50
+
+    run.watch = watch
+    run.traffic(limit, until=done)
+    run.watch = None
+    if not state["refused"]:
+        raise RuntimeError(f"{run.name}: no lane was refused by the count")
+    delays = {register: state["released"].get(register, run.t) - state["emptied"].get(register, run.t)
+              for register in state["refused"] if register in state["emptied"]}
+    if not done() or any(delay > 3 for delay in delays.values()):
+        raise RuntimeError(f"{run.name}: {len(state['refused'])} registers refused by the count, "
+                           f"{len(state['released'])} of them released, {state['kept']} aliases kept after the "
+                           f"first refusal, cycles from the last decrement to the release {delays}")
+    print(f"{run.name}: refused_entry from cycle {start}: {len(state['refused'])} registers "
+          f"full, {state['kept']} aliases kept after the first refusal")
+
+
+def corrected_entry(run, limit=1000, reads=None):
+    """Groups in turn, back to back, each with one lane that repeats the value as many destinations back as there
+    are groups and writes a register of its own, so that chains of equal values run side by side. Their commits come
+    late enough that counts fill and lanes are refused. A later lane of the chain reads a refused lane's entry in the
+    cycle of its correction or after it, and so aliases the refused lane's own register. Loops of three, four and
+    five groups move the refusals over every position of the window."""
+    core = run.core
+    cleared(run, 1)
+    core.decode_rate = 1.0
+    core.present = "first"
+    core.commit_width = COMMIT_SLOTS
+    core.commit_delay = (4, 9)
+    core.validation_delay = (1, 1)
+    model = run.model
+    depth = model.win_depth
+    wanted = depth if reads is None else reads
+    start = run.t
+    corrected = {}
+    positions = set()
+
+    # entries rewritten for refused lanes, and the lanes that alias such an entry's register through the window
+    def watch(outputs):
+        if model.out is not None:
+            for seq, register in model.out["corrections"]:
+                corrected[seq] = register
+        group = model.s5
+        if group is None:
+            return
+        for j in range(LANES):
+            target = group["targets"][j]
+            distance = group["records"][j][1]
+            if target is None or j in group.get("redirect", {}) or not distance:
+                continue
+            seq = (group["seqs"][j] - distance) & SEQUENCE_MASK
+            if corrected.get(seq) == target:
+                positions.add(seq % depth)
+
+    # the chains start from new values, since the traffic before may have left equal ones
+    run.watch = watch
+    for chains in (3, 4, 5):
+        core.load([StaticGroup(0x7A0000 + 0x40 * k, 0x7A00 + k, [Lane(1 + k) if j == 0 else None for j in range(LANES)])
+                   for k in range(chains)])
+        run.traffic(chains)
+        core.load([StaticGroup(0x7A0000 + 0x100 * chains + 0x40 * k, 0x7A00 + 0x10 * chains + k,
+                               [Lane(1 + k, source=chains) if j == k % LANES else None for j in range(LANES)])
+                   for k in range(chains)])
+        run.traffic(limit, until=lambda: len(positions) >= wanted)
+    run.watch = None
+    if len(positions) < wanted:
+        raise RuntimeError(f"{run.name}: lanes aliased a corrected entry at {len(positions)} window positions, "
+                           f"not {wanted}, by cycle {run.t}")
+    print(f"{run.name}: corrected_entry from cycle {start}: {len(corrected)} entries corrected, read back at "
+          f"{len(positions)} window positions")
+
+
+def emptied_entry(run, limit=4000, quiet=300):
+    """Three groups in turn in four of five cycles, lane 1 of each repeating lane 0, until lane 1 is aliased at
+    distance 1. Lane 1 then never repeats a value, so each alias fails, and the refetch, which decode holds back
+    from aliasing, lowers the confidence. At confidence 0 with no match the entry is emptied, so the flushes stop."""
+    core = run.core
+    cleared(run, 0)
+    core.load([StaticGroup(0x790000 + 0x40 * k, 0x7900 + k, [Lane(2 * k + 2, elig=False), Lane(2 * k + 3, source=1)]
+                           + [None] * (LANES - 2)) for k in range(3)])
+    core.decode_rate = 0.8
+    core.present = "first"
+    core.commit_width = COMMIT_SLOTS
+    core.commit_delay = (1, 4)
+    core.validation_delay = (1, 5)
+    statistics = core.statistics
+    start = run.t
+    aliased = statistics["aliased"]
+    run.traffic(limit, until=lambda: statistics["aliased"] - aliased > 100)
+    if statistics["aliased"] - aliased <= 100:
+        raise RuntimeError(f"{run.name}: lane 1 was aliased {statistics['aliased'] - aliased} times by cycle {run.t}")
+
+    # every flush is followed by a recovery, so quiet cycles without one end the case
+    core.wrong_rate = 1.0
+    wrong = run.t
+    flushes = statistics["flushes"]
+    last = {"flush": run.t, "count": flushes}
+
+    def settled():
+        if statistics["flushes"] != last["count"]:
+            last.update(flush=run.t, count=statistics["flushes"])
+        return run.t - last["flush"] >= quiet
+
+    run.traffic(limit, until=settled)
+    if statistics["flushes"] == flushes or not settled():
+        raise RuntimeError(f"{run.name}: {statistics['flushes'] - flushes} flushes from cycle {wrong}, the last in "
+                           f"cycle {last['flush']}, and no {quiet} cycles without one by cycle {run.t}")
+    print(f"{run.name}: emptied_entry from cycle {start}: aliased from cycle {wrong}, "
+          f"{statistics['flushes'] - flushes} flushes, the last in cycle {last['flush']}")
+
+
+def written_entry(run, cycles=300):
+    """One group a cycle with lane 0 writing register 10 and repeating its value, one commit presented a cycle: each
+    lookup meets the training write of an earlier instance to the entry that it reads, and reads that entry, so the
+    loop is predicted."""
+    core = run.core
+    cleared(run, 0)
+    static = StaticGroup(0x7A0000, 0x7A5A, [Lane(10, source=1)] + [None] * (LANES - 1))
+    index = table_index(static.pc, static.hist, 1)
+    core.load([static])
+    core.decode_rate = 1.0
+    core.present = "first"
+    core.commit_width = 1
+    core.commit_delay = (1, 1)
+    core.validation_delay = (1, 1)
+    model = run.model
+    met = set()
+    decoded = []
+
+    def record(core, t, group):
+        decoded.append(group)
+
+    # the cycles in which the lookup of a group decoded one cycle earlier meets a full write of its own entry
+    def watch(outputs):
+        half = 0xFFFFFFFF << (32 * (index & 1))
+        if any((lane, table, word, mask) == (0, 1, index >> 1, half) for lane, table, word, _, mask in
+               model.table_writes()):
+            met.add(run.t)
+
+    start = run.t
+    core.on_decode = record
+    run.watch = watch
+    run.traffic(cycles)
+    run.watch = None
+    core.on_decode = None
+    looked_up = [group for group in decoded if group.decoded + 1 in met and 0 in group.instructions
+                 and group.instructions[0].result is not None]
+    predicted = [group for group in looked_up if meta_fields(group.instructions[0].meta)[1]]
+    if len(looked_up) < cycles // 2 or len(predicted) != len(looked_up):
+        raise RuntimeError(f"{run.name}: {len(looked_up)} lookups met the write of their entry, {len(predicted)} of "
+                           "them predicted")
+    print(f"{run.name}: written_entry from cycle {start}: {len(looked_up)} lookups met the write of their entry, "
+          f"{len(predicted)} of them predicted")
+
+
 def depth_run(depth):
     rng = random.Random(100 + depth)
     program = []
@@ -1585,6 +1802,10 @@ def depth_run(depth):
     run.core.recover_rate = 0.02
     run.core.wrong_rate = 0.03
     run.traffic(400)
+    refused_entry(run)
+    corrected_entry(run, reads=20)
+    emptied_entry(run)
+    written_entry(run)
     return run
 
 
@@ -1796,16 +2017,18 @@ class Script:
         self.packet(self.t + 1, THRESHOLD, threshold)
         self.advance(2)
 
-    def train(self, sequence, rounds, value):
-        """Groups issued back to back with every lane equal to value, all lanes committed in program order; a
-        round ends once its writes have reached the tables."""
+    def train(self, sequence, rounds, value, others=None):
+        """Groups issued back to back with every lane equal to value, or to others[static] for the groups named
+        there, all lanes committed in program order; a round ends once its writes have reached the tables."""
+        others = others or {}
         for _ in range(rounds):
             start = self.t
             issued = [self.group(start + k, static) for k, static in enumerate(sequence)]
             self.until(start + len(sequence) + 6)
             lanes = [(group, j) for group in issued for j, lane in enumerate(group.static.lanes) if lane is not None]
             for k, (group, j) in enumerate(lanes):
-                self.commit(self.t + k // COMMIT_SLOTS, k % COMMIT_SLOTS, group, j, value)
+                result = others.get(group.static, value)
+                self.commit(self.t + k // COMMIT_SLOTS, k % COMMIT_SLOTS, group, j, result)
             self.advance(len(lanes) // COMMIT_SLOTS + 12)
             for group in issued:
                 self.retire(self.t, group)
@@ -1846,22 +2069,23 @@ def same_entry_commits(script):
 
 
 def write_and_lookup(script):
-    """A training write and a lookup of the same word in one cycle: the lookup misses in that table, the write takes
-    place, and the next lookup sees it. The other entry of the word misses too."""
+    """A training write and a lookup of the same word in one cycle: a lookup of the entry that a full write stores
+    reads the entry being written, a lookup of the other entry of the word misses, and so does a lookup that meets a
+    useful-bit write. Each write takes place, and the next lookup sees it."""
     near = single(0x720000, 0x5A5A, 14)
     other = single(0x720001, 0x5A5A, 15)
+    aged = single(near.pc, near.hist, 16)
     value = 0x4444_0000_0000_0004
     script.restart()
     script.train([near, other], 4, value)
-
     index = table_index(near.pc, near.hist, 1)
-    for probed in (near, other):
-        x = script.result(script.group(script.t, near))
-        before = x.record(0)
+
+    def meet(writer, probed):
+        """Commits one instance of writer and looks up probed in each of the eight cycles that follow; returns the
+        probes and the cycle at whose end the word of both entries changes."""
+        x = script.result(script.group(script.t, writer))
         script.commit(script.t, 0, x, 0, value)
         probes = [script.group(script.t + k, probed) for k in range(1, 9)]
-
-        # the cycle at whose end the word of both entries changes
         written = []
         while script.t < probes[-1].decoded + 7:
             word = [script.model.table_entry(0, 1, index ^ half) for half in (0, 1)]
@@ -1869,15 +2093,50 @@ def write_and_lookup(script):
             if [script.model.table_entry(0, 1, index ^ half) for half in (0, 1)] != word:
                 written.append(script.t - 1)
         script.expect(len(written) == 1, f"the word of index {index} changed in cycles {written}")
-        for probe in probes:
-            provider = probe.record(0)[1]
-            collided = probe.decoded + 1 == written[0]
-            script.expect((provider == 0) == collided, f"the lookup issued in cycle {probe.decoded + 1} "
-                          f"{'hit' if provider else 'missed'} against the write in cycle {written[0]}")
-        if probed is near:
-            after = [probe.record(0)[3] for probe in probes if probe.decoded + 1 > written[0]]
-            script.expect(after and all(c == min(before[3] + 1, 7) for c in after), "the write was lost")
-        script.advance(4)
+        script.expect(any(probe.decoded + 1 == written[0] for probe in probes), "no lookup met the write")
+        return x, probes, written[0]
+
+    # a full write of the entry that the lookup reads
+    x, probes, written = meet(near, near)
+    before = x.record(0)[3]
+    for probe in probes:
+        _, provider, _, confidence, _ = probe.record(0)
+        wanted = min(before + 1, 7) if probe.decoded + 1 >= written else before
+        script.expect(provider == 1 and confidence == wanted, f"the lookup issued in cycle {probe.decoded + 1} "
+                      f"against the write in cycle {written} has provider {provider} and confidence {confidence}, "
+                      f"not confidence {wanted}")
+
+    # a full write of the other entry of the word
+    x, probes, written = meet(near, other)
+    for probe in probes:
+        provider = probe.record(0)[1]
+        collided = probe.decoded + 1 == written
+        script.expect((provider == 0) == collided, f"the lookup issued in cycle {probe.decoded + 1} "
+                      f"{'hit' if provider else 'missed'} against the write in cycle {written}")
+    script.advance(4)
+
+    # useful bits in all three tables, each trained alone; a destination of the same index that hits nowhere then
+    # finds no free table and ages all three
+    for control in (0x25, 0x45, 0x75):
+        script.packet(script.t, CONTROL, control)
+        script.advance(2)
+        script.train([near], 3, value)
+    x = script.result(script.group(script.t, near))
+    useful = x.record(0)[4]
+    script.expect(x.record(0)[1] == 3 and all(useful), f"the entries of near have useful bits {useful}")
+    script.commit(script.t, 0, x, 0, value)
+    script.advance(2)
+    entry = script.model.table_entry(0, 1, index)
+    y, probes, written = meet(aged, near)
+    script.expect(y.record(0)[1] == 0 and y.record(0)[4] == useful, "the aging record did not miss")
+    script.expect(script.model.table_entry(0, 1, index) == entry - (1 << 29), "the write was not a useful-bit write")
+    for probe in probes:
+        _, provider, _, _, bits = probe.record(0)
+        collided = probe.decoded + 1 == written
+        script.expect((provider, bits) == (0, (0, 0, 0)) if collided else provider == 3,
+                      f"the lookup issued in cycle {probe.decoded + 1} against the useful-bit write in cycle "
+                      f"{written} has provider {provider} and useful bits {bits}")
+    script.advance(4)
 
 
 def count_limits(script):
@@ -1886,75 +2145,88 @@ def count_limits(script):
     producer = single(0x730000, 0x33, 20, elig=False)
     chain = single(0x730040, 0x34, 21)
     pair = StaticGroup(0x730080, 0x35, [Lane(22), Lane(23)] + [None] * (LANES - 2))
+    filler = single(0x7300C0, 0x36, 24, elig=False)
+    skip = single(0x730100, 0x37, 25)
     value = 0x5555_0000_0000_0005
     script.restart()
-    script.train([producer, chain, pair, chain], 2, value)
+    script.train([producer, chain, pair, chain, filler, skip], 2, value, {filler: 0x5555_0000_0000_0055})
     script.packet(script.t, CONTROL, 0x77)
     script.advance(2)
-
-    # a pair and two single lanes aliased to one register through the window: 2, then 3, then refused
-    start = script.t
-    p_group = script.group(start, producer)
-    two = script.group(start + 1, pair)
-    third = script.group(start + 2, chain)
-    fourth = script.result(script.group(start + 3, chain))
-    register = p_group.pregs[0]
     live = []
-    script.expect(two.alias == 0b11 and third.alias == 1 and fourth.alias == 0, "the count did not reach 3")
-    script.expect(all(issued.finals[0] == register for issued in (two, third)), "an alias missed the register")
-    live += [two, two, third]
-    script.advance()
-    script.expect(script.model.count(register) == 3, "the count is not 3")
 
-    # a decrement that lands at the end of a count check's cycle does not help that check
+    # a refused lane's window entry names its own register, so each step below reaches the register through the
+    # entry of a kept alias: chain and pair one destination back, skip two
+    def fill(register_count):
+        """A new producer and aliases to its register until the count is register_count; returns the register."""
+        start = script.t
+        p_group = script.group(start, producer)
+        shape = {3: [pair, chain], 2: [pair], 1: [chain]}[register_count]
+        groups = [script.group(start + 1 + k, static) for k, static in enumerate(shape)]
+        script.result(groups[-1])
+        script.advance()
+        register = p_group.pregs[0]
+        for issued in groups:
+            script.expect(all(issued.finals[j] == register for j in range(LANES) if issued.aliased(j))
+                          and issued.alias == issued.static.valid, "an alias missed the register")
+            live.extend([register] * bin(issued.alias).count("1"))
+        script.expect(script.model.count(register) == register_count, f"the count is not {register_count}")
+        return register
+
+    # a pair and a single lane aliased to one register through the window: 2, then 3, then refused
+    register = fill(3)
+    fourth = script.result(script.group(script.t, chain))
+    script.expect(not fourth.aliased(0), "the count did not refuse at 3")
+
+    # a decrement that lands at the end of a count check's cycle does not help that check, and helps the next one
+    register = fill(3)
     start = script.t
     late = script.group(start, chain)
-    following = script.group(start + 1, chain)
+    following = script.group(start + 1, skip)
     script.decrement(start + 4, register)
-    live.pop(0)
+    live.remove(register)
     script.result(following)
-    script.expect(not late.aliased(0) and following.aliased(0), "the count check did not read the count of its cycle")
-    live.append(following)
+    script.expect(not late.aliased(0) and following.aliased(0) and following.finals[0] == register,
+                  "the count check did not read the count of its cycle")
+    live.append(register)
     script.advance()
     script.expect(script.model.count(register) == 3, "the count is not 3 again")
 
     # at 2, one increment and one decrement at one edge leave 2; at 1, two increments and one decrement give 2
     for level, static, lanes in ((2, chain, 1), (1, pair, 2)):
-        while script.model.count(register) > level:
-            script.decrement(script.t, register)
-            live.pop(0)
-            script.advance(3)
+        register = fill(level)
         start = script.t
         meeting = script.group(start, static)
         script.decrement(start + 5, register)
-        live.pop(0)
+        live.remove(register)
         script.result(meeting)
-        script.expect(meeting.alias == (1 << lanes) - 1, "the increment was refused")
-        live += [meeting] * lanes
+        script.expect(meeting.alias == (1 << lanes) - 1 and meeting.finals[0] == register,
+                      "the increment was refused")
+        live.extend([register] * lanes)
         script.advance()
         count = level + lanes - 1
         script.expect(script.model.count(register) == count, "increment and decrement did not add")
         probe = script.result(script.group(script.t, pair))
-        live += [probe] * bin(probe.alias).count("1")
+        live.extend([register] * bin(probe.alias).count("1"))
         script.expect(probe.alias == (1 << (3 - count)) - 1, "the probe saw another count")
         script.advance()
 
     # a protocol error at the bottom: one increment and two decrements at one edge on a count of 0 leave 0
     while live:
-        script.decrement(script.t, register)
-        live.pop(0)
+        script.decrement(script.t, live.pop(0))
         script.advance(3)
-    script.expect(script.model.count(register) == 0, "the count did not fall to 0")
     start = script.t
-    meeting = script.group(start, chain)
-    script.decrement(start + 5, register, register)
+    p_group = script.group(start, producer)
+    meeting = script.group(start + 1, chain)
+    register = p_group.pregs[0]
+    script.decrement(start + 6, register, register)
     script.result(meeting)
     script.advance()
     script.expect(meeting.aliased(0) and script.model.count(register) == 0, "the count did not stay at 0")
     start = script.t
     probe = script.group(start, pair)
     last = script.result(script.group(start + 1, chain))
-    script.expect(probe.alias == 0b11 and last.aliased(0), "the probe saw another count than 0")
+    script.expect(probe.alias == 0b11 and last.aliased(0) and last.finals[0] == register,
+                  "the probe saw another count than 0")
     script.advance(4)
 
 

@@ -252,10 +252,11 @@ def test_count_saturation():
     bench.predict(0, 0x13, 6)
     full = bench.group(a + 3, 0x13, [56, 0, 0, 0, 0, 0], valid=0b1, elig=0b1)
 
-    # one decrement, then an alias through the entry of a refused lane
+    # one decrement, then aliases through the entry of a refused lane and through the producer's entry
     bench.drive(a + 10, cm_dec_valid=1, cm_dec_preg=50)
     bench.predict(0, 0x14, 3)
-    later = bench.group(a + 9, 0x14, [57, 0, 0, 0, 0, 0], valid=0b1, elig=0b1)
+    bench.predict(1, 0x14, 8)
+    later = bench.group(a + 9, 0x14, [57, 58, 0, 0, 0, 0], valid=0b11, elig=0b11)
 
     alias, pregs, _ = result(bench.out(two))
     assert (alias, pregs[:2]) == (0b11, [50, 50])
@@ -264,13 +265,56 @@ def test_count_saturation():
     alias, pregs, _ = result(bench.out(full))
     assert (alias, pregs[0]) == (0, 56)
     assert bench.model.count(50) == 3
-    assert bench.model.window_entry(4) == 50
+    assert [bench.model.window_entry(seq) for seq in range(7)] == [50, 50, 50, 50, 54, 55, 56]
     bench.run_to(a + 12)
     assert bench.model.count(50) == 2
     alias, pregs, _ = result(bench.out(later))
-    assert (alias, pregs[0]) == (1, 50)
+    assert (alias, pregs[:2]) == (0b11, [54, 50])
     bench.run_to(later + 1)
     assert bench.model.count(50) == 3
+    assert bench.model.count(54) == 1
+
+
+def test_refused_entry_redirects_the_next_group():
+    bench = started()
+    c = READY
+    bench.group(c, 0x10, [60, 0, 0, 0, 0, 0], valid=0b1)
+
+    # three groups fill the count of register 60, the fourth is refused in S5 while the fifth reads its entry in S4,
+    # and the fifth is redirected to the fourth's own register
+    for g in range(1, 6):
+        bench.predict(0, 0x20, 1)
+        bench.group(c + g, 0x20, [60 + g, 0, 0, 0, 0, 0], valid=0b1, elig=0b1)
+    bench.run_to(c + 10)
+    assert [bench.model.window_entry(seq) for seq in (4, 5)] == [60, 60]
+    assert result(bench.out(c + 10))[:2] == (0, [64, 0, 0, 0, 0, 0])
+    assert [bench.model.window_entry(seq) for seq in (4, 5)] == [64, 64]
+    assert result(bench.out(c + 11))[:2] == (1, [64, 0, 0, 0, 0, 0])
+    bench.run_to(c + 12)
+    assert bench.model.count(60) == 3
+    assert bench.model.count(64) == 1
+
+
+def test_refused_entry_frees_the_held_register():
+    bench = started()
+    c = READY
+    bench.group(c, 0x10, [70, 0, 0, 0, 0, 0], valid=0b1)
+
+    # register 70 is held before the second group's count check, so that group is refused and later groups alias
+    # its own register instead of holding the release of 70 in S5
+    bench.drive(c + 5, cm_free_valid=1, cm_free_preg=70)
+    for g in range(1, 8):
+        bench.predict(0, 0x20, 1)
+        bench.group(c + g, 0x20, [70 + g, 0, 0, 0, 0, 0], valid=0b1, elig=0b1)
+    bench.drive(c + 8, cm_dec_valid=1, cm_dec_preg=70)
+
+    assert result(bench.out(c + 7))[:2] == (1, [70, 0, 0, 0, 0, 0])
+    assert result(bench.out(c + 8))[:2] == (0, [72, 0, 0, 0, 0, 0])
+    assert [result(bench.out(c + 9 + k))[:2] for k in range(5)] == [(1, [72, 0, 0, 0, 0, 0])] * 3 + [
+        (0, [76, 0, 0, 0, 0, 0]), (1, [76, 0, 0, 0, 0, 0])]
+    released = [cycle for cycle in range(c + 5, c + 16) if bench.out(cycle)["fl_valid"]]
+    assert released == [c + 11]
+    assert field(bench.out(c + 11)["fl_preg"], 2, 8) == 70
 
 
 def test_release_from_held_only():
@@ -454,6 +498,25 @@ def test_wrong_prediction_lowers_confidence_and_allocates():
     assert entry(bench, 2, 3, pc, hist)[1] == 0
 
 
+def test_wrong_prediction_at_confidence_0_empties_the_entry():
+    bench = started()
+    pc, hist = 0x345, 0xA5
+    bench.predict(2, pc, 3, confidence=0, dst=9, hist=hist, useful=2)
+
+    # nothing matches the result, so N is 0
+    cycle = produce(bench, READY, [(10, 1), (11, 7), (12, 8)])
+    bench.commit(cycle, {"seq": 13, "result": 5, "elig": 1, "lane": 2, "pc": pc, "hist": hist, "dst": 9,
+                         "provider": 1, "distance": 3, "confidence": 0, "useful": (2, 0, 0)})
+
+    bench.run_to(cycle + 5)
+    assert entry(bench, 2, 1, pc, hist) == (table_tag(pc, hist, 9, 1), 0, 0, 2, True)
+    assert entry(bench, 2, 2, pc, hist)[1] == 0
+    assert entry(bench, 2, 3, pc, hist)[1] == 0
+    done = bench.group(cycle + 5, pc, [0] * 6, valid=0b100, elig=0b100, dst=(0, 1, 9, 3, 4, 5), hist=hist)
+    alias, _, metas = result(bench.out(done))
+    assert alias == 0 and metas[2][1:] == (0, 0, 0, (2, 0, 0))
+
+
 def test_skipped_commits_train_exact_distance():
     bench = started()
     pc = 0x1234
@@ -548,7 +611,7 @@ def test_queue_drains_two_lanes_a_cycle():
 
 # lookup faults
 
-def test_collision_makes_lookup_miss():
+def test_lookup_reads_the_entry_being_written():
     bench = started()
     pc = 0x700
     bench.predict(0, pc, 2, confidence=3)
@@ -561,8 +624,46 @@ def test_collision_makes_lookup_miss():
     during = bench.group(cycle + 3, pc, [0] * 6, valid=0b1, elig=0b1)
     after = bench.group(cycle + 4, pc, [0] * 6, valid=0b1, elig=0b1)
     assert result(bench.out(before))[2][0][1:] == (1, 2, 3, (0, 0, 0))
-    assert result(bench.out(during))[2][0][1:] == (0, 0, 0, (0, 0, 0))
+    assert result(bench.out(during))[2][0][1:] == (1, 2, 4, (1, 0, 0))
     assert result(bench.out(after))[2][0][1:] == (1, 2, 4, (1, 0, 0))
+
+
+def test_write_of_the_other_entry_collides():
+    bench = started()
+    pc, other = 0x700, 0x701
+    assert table_index(other, 0, 1) == table_index(pc, 0, 1) ^ 1
+    bench.predict(0, pc, 2, confidence=3)
+    bench.predict(0, other, 1, confidence=6, useful=3)
+    cycle = produce(bench, READY, [(0, 9), (1, 4)])
+    bench.commit(cycle, {"seq": 2, "result": 9, "elig": 1, "lane": 0, "pc": pc, "dst": 0,
+                         "provider": 1, "distance": 2, "confidence": 3})
+
+    before = bench.group(cycle + 2, other, [0] * 6, valid=0b1, elig=0b1)
+    during = bench.group(cycle + 3, other, [0] * 6, valid=0b1, elig=0b1)
+    after = bench.group(cycle + 4, other, [0] * 6, valid=0b1, elig=0b1)
+    assert result(bench.out(before))[2][0][1:] == (1, 1, 6, (3, 0, 0))
+    assert result(bench.out(during))[2][0][1:] == (0, 0, 0, (0, 0, 0))
+    assert result(bench.out(after))[2][0][1:] == (1, 1, 6, (3, 0, 0))
+
+
+def test_useful_write_collides_with_lookup():
+    bench = started()
+    pc = 0x700
+    bench.predict(0, pc, 3, confidence=3)
+    bench.predict(0, pc, 4, confidence=5, table=2, useful=2)
+
+    # a wrong prediction of table 1 with a match at distance 2 and no free longer table: a full write of table 1,
+    # useful writes of tables 2 and 3
+    cycle = produce(bench, READY, [(0, 9), (1, 4)])
+    bench.commit(cycle, {"seq": 2, "result": 9, "elig": 1, "lane": 0, "pc": pc, "dst": 0,
+                         "provider": 1, "distance": 3, "confidence": 3, "useful": (0, 2, 1)})
+
+    before = bench.group(cycle + 2, pc, [0] * 6, valid=0b1, elig=0b1)
+    during = bench.group(cycle + 3, pc, [0] * 6, valid=0b1, elig=0b1)
+    after = bench.group(cycle + 4, pc, [0] * 6, valid=0b1, elig=0b1)
+    assert result(bench.out(before))[2][0][1:] == (2, 4, 5, (0, 2, 0))
+    assert result(bench.out(during))[2][0][1:] == (1, 3, 2, (0, 0, 0))
+    assert result(bench.out(after))[2][0][1:] == (2, 4, 5, (0, 1, 0))
 
 
 def test_parity_error_makes_lookup_miss():
