@@ -36,6 +36,7 @@ r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          16
 r27  87645b6  ECO, GDS, sign-off       -58.5    -2,994   +0.1      0          32       11,496
 r28  5fc70ad  ECO repair, stopped      +13.0    0        +5.0      0          --       --
 r29  3905c3a  ECO, GDS, sign-off       -31.5    -341     -4.6      0          25       11,466
+r30  2c5b9bd  placement (RTL mends)    -31.4    -252.8   --        --         --       11,031
 ===  =======  =======================  =======  =======  ========  =========  =======  =======
 
 * `r01 <r01_first_synthesis.rst>`_ first synthesis and the choice of window depth
@@ -79,6 +80,8 @@ r29  3905c3a  ECO, GDS, sign-off       -31.5    -341     -4.6      0          25
   fresh checkout
 * `r29 <r29_release_build.rst>`_ the hold repair's setup margin on the routed design (25 router violations, setup
   -31.5 ps, hold -4.6 ps), and the sign-off of the release build
+* `r30 <r30_alias_mends.rst>`_ mends to the refused lane's entry, the lookup of an entry being written and the emptied
+  entry, with their directed cases, placement before and after, and the frozen outline
 
 ``signoff.csv`` holds the sign-off figures of r29's ``--record`` run on the release build (3905c3a). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of

@@ -1592,6 +1592,15 @@ def cleared(run, threshold):
         raise RuntimeError(f"{run.name}: cycle {run.t}: the sweep runs on or the threshold is not {threshold}")
 
 
+def back_to_back(core, commit_delay):
+    """A group on decode in every cycle, every commit presented, two a cycle, and each validation in the next cycle."""
+    core.decode_rate = 1.0
+    core.present = "first"
+    core.commit_width = COMMIT_SLOTS
+    core.commit_delay = commit_delay
+    core.validation_delay = (1, 1)
+
+
 def refused_entry(run, limit=1500):
     """Three groups in turn, back to back, each with one lane that writes register 1 and repeats the value of the
     one before. At threshold 1 the lanes alias one register until its count is full. A lane refused by the count
@@ -1601,11 +1610,7 @@ def refused_entry(run, limit=1500):
     cleared(run, 1)
     core.load([StaticGroup(0x780000 + 0x40 * k, 0x7800 + k, [Lane(1, source=1) if j == k else None
                                                              for j in range(LANES)]) for k in range(3)])
-    core.decode_rate = 1.0
-    core.present = "first"
-    core.commit_width = COMMIT_SLOTS
-    core.commit_delay = (1, 1)
-    core.validation_delay = (1, 1)
+    back_to_back(core, (1, 1))
     model = run.model
     start = run.t
     state = {"refused": {}, "emptied": {}, "released": {}, "kept": 0}
@@ -1656,11 +1661,7 @@ def corrected_entry(run, limit=1000, reads=None):
     five groups move the refusals over every position of the window."""
     core = run.core
     cleared(run, 1)
-    core.decode_rate = 1.0
-    core.present = "first"
-    core.commit_width = COMMIT_SLOTS
-    core.commit_delay = (4, 9)
-    core.validation_delay = (1, 1)
+    back_to_back(core, (4, 9))
     model = run.model
     depth = model.win_depth
     wanted = depth if reads is None else reads

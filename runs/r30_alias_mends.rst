@@ -1,0 +1,108 @@
+Mends to the refused lane's entry, the lookup of an entry being written and the emptied entry
+=============================================================================================
+
+Three faults of the alias and training logic, each of which the block did as *REP interface* then said:
+
+* A lane refused in S5 kept its S4 target in the producer window. In a loop of equal values every later instance
+  was then aliased in S4 to that target and refused, and the target, once held, stayed named in S4 and was not
+  released while the loop ran.
+* At threshold 0 a failing prediction at confidence 0 with no nearest match wrote nothing, so the entry kept
+  distance 1 and every new instance was aliased, failed and was flushed.
+* A lookup that met the training write of its own entry missed and read useful bits of 0, so in a loop of one group
+  a cycle the commit allocated table 1 again on every instance and nothing was ever predicted.
+
+What changed (2c5b9bd)
+----------------------
+
+The count check decides late in S5: on the placed database of the RTL before the change, ``s5_target`` to
+``ali_preg`` is the worst register path of the alias unit. Filling the window and the S4 bypass with the final
+register would put the count check ahead of the window write and of the whole S4 resolution in one cycle, so the
+fill and the bypass still take the S4 target, and a refused lane is mended one cycle later from the result
+registers. ``rep_window`` has a correction port that rewrites a refused lane's entry with its own register, and a
+read of that entry in the cycle of the correction sees the new register. A lane of the next group aliased through
+the entry in S4 (the bypass from the group in S5) is redirected in S5 to the refused lane's own register, skips the
+two tests, and keeps its alias when at most two lanes below it are redirected through the same entry. The S4
+invalidation of a filled entry and the kill of a window read are now taken from rep_alias's compare and from the
+window's own invalidation, so that the redirection only selects between compares made in parallel.
+
+``rep_bank`` registers, for each table, whether the training write of the cycle stores the whole entry that the
+lookup reads (same word and half, not a useful-bit write, no sweep), compares that entry's tag in S1 and keeps its
+distance, confidence and useful bits, 14 flip-flops a table. In S2 such a lookup takes those fields instead of the
+memory's. ``rep_train`` writes the provider's entry in every failing case at confidence 0, with distance N, which
+is 0 (empty) when nothing matches.
+
+*REP interface* states the rules (Count check, Tables, the training table and the conflicts table), *REP design* the
+reasons (Lookup, Memories), and the reference model follows the interface.
+
+Checks
+------
+
+Directed cases, each generated from the mended model into a case file of its own (after reset and the sweep, by a
+scratch script around the generator's functions, which is not kept) and run through the bench on the RTL before and
+after the change::
+
+   case              committed in                 RTL before        RTL after
+   refused_entry     counts, depth32, depth96     BENCH FAIL        BENCH PASS
+   corrected_entry   counts, depth32, depth96     BENCH FAIL        BENCH PASS
+   emptied_entry     train, depth32, depth96      BENCH FAIL        BENCH PASS
+   written_entry     tables, depth32, depth96     BENCH FAIL        BENCH PASS
+
+The generator stops with an error when a case does not take place as described: refused_entry needs a refusal by
+the count, more than 50 aliases kept after it and 20 full registers released within 3 cycles of their last
+decrement (21 and 60 in the counts run); emptied_entry needs more than 100 kept aliases and then 300 cycles without
+a flush (27 flushes in the train run, the last at cycle 2752); written_entry needs 150 lookups that meet the write of their
+own entry, each predicted (283 of 283). A fourth case, corrected_entry (counts; depth runs with 20 positions), runs
+loops of three, four and five groups at a distance of three to five destinations, so that lanes alias a refused
+lane's own register through its corrected entry at all 32 window positions. It was added after the first mutant run
+of this RTL left survivor 18 (``rep_window.sv``, bit 1 of the correction data of entry 3 inverted), which no run
+read back; the next mutant run on the same RTL no longer lists it among the survivors.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the committed RTL and cases: lock, design, bench (12
+runs), coverage (100% of lines and branches) and mutants passed; 29 of 30 mutants killed (survivor 10, a memory
+read gate's reset term) and 17 of 20 control mutants (survivors 91, 102 and 109, the queue and count-group gate
+terms explained in r21). Model unit tests: 37 passed. The window-depth runs at 32 and 96 pass.
+
+Placement
+---------
+
+``make place THREADS=4`` from an empty build folder on the RTL before the change (the flow of 3905c3a), and the
+placement stage of ``make signoff THREADS=10`` from an empty build folder at 2c5b9bd (frozen outline). Worst setup
+slack at SS on placement parasitics after the placement repair, by endpoint group::
+
+   endpoints                        before           after
+   ali_preg (S5)                    -4.2             -8.7
+   s5_target (S4)                   +109.7           +92.0
+   s4_read_preg (S3)                +78.3            +4.8
+   window entries                   +433.8           +60.0
+   window valid bits                +118.7           +32.9
+   rep_refcnt                       -2.9             -2.3
+   bank S2                          +10.9            +3.6
+   bank S1                          +325.7           +127.9
+   block WNS / TNS                  -6.73 / -81.0    -31.44 / -252.8
+   utilization once placed          --               58.1%
+   cells after synthesis            67,599           74,472
+   flip-flops                       8,396            8,725
+
+The same RTL placed in the larger outline that the old floorplan sized from its netlist read -0.6, +123.0, +0.4 and
++2.5 ps at ali_preg, s5_target, s4_read_preg and bank S2. A first version with the correction bypass on rep_alias's
+S3 offsets, the redirection ahead of the S4 compares and the whole written entry registered in each bank (558
+flip-flops) read +13.5 ps at s5_target, -3.1 ps at s4_read_preg and -0.8 ps at bank S2 in that outline, with 74,720
+cells; the committed version compares both candidates in parallel and keeps 14 bits a table. The new S3 path runs
+from the result registers through the correction select of every window entry, which the placement repair buffers
+as a chain of ten buffers. The block's worst paths before and after are the memory write inputs, which the placement
+repair buffers as chains of BUFx3 along the memory's pin edge (25 to 28 in a row); r29's later stages met them.
+
+The outline
+-----------
+
+The floorplan had sized the core from the netlist at 50% utilization. With 74,472 cells that gave a core of 218.160 x
+136.080 um, against the outline fixed at RTL freeze (core 211.680 x 131.760 um, die 216.000 x 136.080 um), which the
+limits hold. The floorplan now sets the frozen outline, and the new netlist fills it to 53.1% (9,760.6 um2 of
+standard cells and 5,056.1 um2 of memories over 27,891 um2).
+
+Not done
+--------
+
+The layout of this RTL has not been finished: ``make signoff THREADS=10 DROUTE_END_ITER=14`` was started at 2c5b9bd
+from an empty build folder, and the stages that it reaches are listed in the README. Timing on the changed paths
+after routing, and sign-off, are therefore not known yet.

@@ -9,8 +9,8 @@ M7), clocked at 850 MHz.
 
 ![REP layout](runs/layout.png)
 
-*GDS of run r29 (flow at commit 3905c3a): the timing ECO's database, whose detailed route stopped after iteration 14
-with 25 violations, so it is not signed off. The 18 table memories stand in six lane columns in the west, logic to
+*GDS of run r29 (flow at commit 3905c3a), of the RTL before the mends of 2c5b9bd: the timing ECO's database, whose
+detailed route stopped after iteration 14 with 25 violations, so it is not signed off. The 18 table memories stand in six lane columns in the west, logic to
 the east, M7 straps over the whole block.*
 
 The design is specified in [REP design](doc/plan.rst) and [REP interface](doc/interface.rst), and the review of the
@@ -19,12 +19,24 @@ plan with its fixes is in [REP design review](doc/design_review.rst). Chip integ
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The last whole sign-off run is r29's, on the
+The block is **not signed off**, and release 1.0 has not been made.
+
+The RTL changed at 2c5b9bd, after the last layout: a lane refused in S5 no longer leaves its S4 target in the
+producer window (its entry is corrected one cycle later and the next group's lanes aliased through it are
+redirected), a lookup that meets the training write of its own entry reads that entry, and a failing prediction at
+confidence 0 with no nearest match empties its entry ([runs/r30_alias_mends.rst](runs/r30_alias_mends.rst)). The
+bench, coverage and mutants pass on it, and each new directed case fails on the RTL before it. Its layout has been
+started from an empty build folder (`make signoff THREADS=10 DROUTE_END_ITER=14` at 2c5b9bd) and has not been
+finished, so neither timing on the changed paths after routing nor sign-off of this RTL is known. On placement
+parasitics its alias paths read -0.6 ps (S5), +123.0 ps (S4) and +0.4 ps (S3), against -4.2, +109.7 and +78.3 ps
+before (r30). Everything below that names r29 or an earlier run is of the RTL before 2c5b9bd.
+
+The last whole sign-off run is r29's, on the
 timing ECO's database of the flow at commit 3905c3a, built in a fresh checkout from an empty build folder with a
 probe's route limit of 14 iterations (`make route THREADS=8 DROUTE_END_ITER=14` at f8c4f2d, then
 `make signoff THREADS=14 DROUTE_END_ITER=14` at 3905c3a, which ran the ECO and everything after it again):
 `SIGNOFF FAIL` ([runs/r29_signoff.txt](runs/r29_signoff.txt)). What fails is listed in
-[signoff/pending](signoff/pending) with its figure and cause:
+[signoff/pending](signoff/pending), one row for each failing item as sign-off names it, with its figure and cause:
 
 - routing, lvs and drc: 25 router violations (11 shorts), 3 shorts in the GDS and 2 corner-spacing markers in the
   drc sample, most at the router's unfinished spot at the top of the lane 4 and lane 5 columns;
@@ -65,19 +77,19 @@ report of that run ([runs/r29_signoff.txt](runs/r29_signoff.txt)).
 |---|---|---|---|---|
 | clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -31.5 ps setup (SS, 20 endpoints), -4.6 ps hold (FF, 43 endpoints, both modes) | r29 | 3905c3a |
 | placed setup slack (SS, ideal clock, scan flops, gates, derates) | no worse than -59 ps | -10.7 ps | r18 | 55873e0 |
-| standard cells | 50,000 planned, at most 100,000 | 67,581 after synthesis, 78,903 in the final database (4,391 hold buffers) | r29 (`make checks`, ECO report) | 3905c3a |
+| standard cells | 50,000 planned, at most 100,000 | 74,472 after synthesis of 2c5b9bd (r30); r29: 67,581 after synthesis, 78,903 in the final database (4,391 hold buffers) | r30, r29 (`make checks`, ECO report) | 2c5b9bd, 3905c3a |
 | window depth | nearest 50,000 cells in 32 to 96 | 32 (68,286 cells; 83,916 at 64) | r01, r03 | 46b9535 |
-| groups per 100 cycles | at least 100 | 100 | r29 (bench) | 3905c3a |
-| alias latency | at most 6 cycles | 6 | r29 (bench) | 3905c3a |
-| line and branch coverage | at least 90% | 100% of lines and of branches | r29 (coverage) | 3905c3a |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20; the five survivors are those explained in r21 (r26 drew 17 of 20) | r29 (mutants) | 3905c3a |
+| groups per 100 cycles | at least 100 | 100 | r30 (bench) | 2c5b9bd |
+| alias latency | at most 6 cycles | 6 | r30 (bench) | 2c5b9bd |
+| line and branch coverage | at least 90% | 100% of lines and of branches | r30 (coverage) | 2c5b9bd |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four survivors are among those explained in r21 | r30 (mutants) | 2c5b9bd |
 | port register offset from mean clock arrival | at most 59 ps at every corner (sign-off's bar 58.8 ps) | 52.8 / 34.8 / 24.5 ps (SS / TT / FF), 0 of 1,610 port registers over | r29 | 3905c3a |
 | clock slew at TT | at most 60 ps | 59.3 ps, 0 of 8,396 pins over | r29 | 3905c3a |
 | IR drop per rail (static, supplies at the 1,104 M7 pin shapes of each rail) | at most 3% (21 mV), about 16 mV of it in the memory block | VDD 2.39% (16.7 mV at x 74.0, y 61.8 um), VSS 2.28% (16.0 mV at x 52.0, y 79.9 um), both among the memory columns | r29 | 3905c3a |
 | power (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 55.4 mW: memories 27.0, clock 7.2, sequential 7.3, combinational 13.9, leakage 0.15 | r29 | 3905c3a |
 | SLVT share | at most 35% | 2.3% of 78,903 cells | r29 (`make checks`) | 3905c3a |
 | M6 / M7 strap share | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r29 (`make checks`) | 3905c3a |
-| starting utilization | 50% | 51.0% of the core at the floorplan | r29 (`make checks`) | 3905c3a |
+| starting utilization | 50% | 50.1% at sizing at RTL freeze; 53.1% of the same core at the floorplan of 2c5b9bd (r29: 51.0%), see Open | r30 (floorplan report), r29 (`make checks`) | 2c5b9bd, 3905c3a |
 | global route overflow | none | 0 at 47.27% use (the route stage's global route, b2) | r27 | 87645b6 |
 | setup and hold on global-route parasitics | not negative | +0.02 ps setup after sizing, -12.0 ps hold, left to the ECO (b2) | r27 | 87645b6 |
 | detailed route violations | none | 25 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 131 | r29 | 3905c3a |
@@ -100,8 +112,11 @@ Closed:
 - RTL of every unit at full size ([rtl](rtl/)), WIN_DEPTH 32, with 10-bit sequence numbers and the no-alias mark.
 - Self-checking testbench, 12 runs, among them a reset run (reset alone, in mid-traffic and during a sweep, with an
   access of every kind in the first cycle after it) and a run of seven directed conflicting requests, and the
-  window depth runs at 32 and 96. Coverage 100% of lines and branches; the surviving mutants are explained in
-  [r21](runs/r21_verification.rst).
+  window depth runs at 32 and 96. Directed cases for a refused lane's entry (its redirection and its correction),
+  the emptied entry and the lookup of an entry being written, each seen to fail on the RTL before 2c5b9bd (r30).
+  Coverage 100% of lines and branches; the surviving mutants are explained in [r21](runs/r21_verification.rst).
+- CI runs the coverage check with the bench and the mutants.
+- signoff/pending has one row for each failing item of the last whole sign-off (r29), keyed as sign-off names it.
 - Constraints for `func` and `shift` ([constraints](constraints/)).
 - Seven-layer set-up, floorplan, power grid, scan replacement and stitching, placement, clock tree with its repair
   in both modes, global route, detailed route, timing ECO and finish as make stages, each with its database.
@@ -115,9 +130,16 @@ Closed:
 RTL freeze is declared at commit 22337b6 with the outline: a core of 211.680 x 131.760 um (27,891 um2) inside a die of
 216.000 x 136.080 um (29,393 um2). Later RTL changes, each with its reason from a report: the training queue's read
 select (f19a3a7, sign-off's worst setup path of r16) and the clock root cells (f19a3a7, the review of the clock
-root).
+root); the refused lane's entry, the lookup of an entry being written and the emptied entry at confidence 0 (2c5b9bd,
+three faults shown with legal input, r30). The floorplan keeps the frozen outline since 2c5b9bd instead of sizing it
+from the netlist.
 
 Open:
+
+- Layout and sign-off of the RTL of 2c5b9bd (r30): started, not finished. The layout figures in the table are r29's,
+  of the RTL before it, and the figures of signoff/pending are r29's too.
+- Starting utilization: the RTL changes after freeze fill the frozen outline to 53.1% at the floorplan, over the
+  50% at which it was sized; the outline is a locked limit, so the core was not enlarged.
 
 - Routing (C4): every route since r23 stops in the same spots at the top of the lane 4 and lane 5 columns, among
   the alias window's many-pin select cells in the strip over the memory columns (r23 to r29). Three different
