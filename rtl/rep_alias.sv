@@ -42,7 +42,8 @@ module rep_alias
   logic [5:0] s3_root [6];
   logic [5:0] s3_written [6];
   logic [5:0] s3_filling [6];
-  logic [5:0] read_killed;
+  logic [5:0] read_corrected;
+  logic [5:0] read_corrected_killed;
   logic [2:0] written_count;
   logic [47:0] s3_read_preg;
   logic [6*POS_BITS-1:0] s3_read_position;
@@ -57,7 +58,8 @@ module rep_alias
   logic [2:0] s4_count;
   logic [47:0] s4_ren_preg;
   logic [47:0] s4_read_preg;
-  logic [5:0] s4_read_killed;
+  logic [5:0] s4_read_corrected;
+  logic [5:0] s4_read_corrected_killed;
   logic [5:0] s4_read_valid;
   logic [5:0] s4_written [6];
   logic [5:0] s4_in_group;
@@ -208,7 +210,8 @@ module rep_alias
     .read_position    (s3_read_position),
     .read_preg        (read_preg),
     .read_valid       (read_valid),
-    .read_killed      (read_killed),
+    .read_corrected        (read_corrected),
+    .read_corrected_killed (read_corrected_killed),
     .group_valid      (s4_valid),
     .lane_valid       (s4_lane_valid),
     .ren_preg         (s4_ren_preg),
@@ -246,7 +249,8 @@ module rep_alias
     s4_count <= s3_count;
     s4_ren_preg <= ren_preg;
     s4_read_preg <= s3_read_preg;
-    s4_read_killed <= read_killed;
+    s4_read_corrected <= read_corrected;
+    s4_read_corrected_killed <= read_corrected_killed;
     s4_read_valid <= read_valid;
     s4_written <= s3_written;
     s4_in_group <= s3_in_group;
@@ -283,20 +287,25 @@ module rep_alias
     for (int lane = 0; lane < 6; lane++) begin
       logic [7:0] read;
       logic read_own;
+      logic read_killed;
       logic [7:0] written_preg;
       logic bypass;
 
       read = s4_read_preg[8*lane +: 8];
       read_own = 1'b0;
+      read_killed = 1'b0;
       written_preg = 8'd0;
       for (int other = 0; other < 6; other++) begin
         read_own = read_own | (s4_lane_valid[other] & (read == s4_ren_preg[8*other +: 8]));
+        read_killed = read_killed | (s5_valid & s5_lane_valid[other] & (read == s5_ren_preg[8*other +: 8]));
         written_preg = written_preg | ({8{s4_written[lane][other]}} & s5_effective[8*other +: 8]);
       end
 
+      // a read corrected in s3 is killed by what the invalidation compared then, the register before the correction
       bypass = |s4_written[lane];
       producer_preg[lane] = bypass ? written_preg : read;
-      producer_valid[lane] = bypass ? ~(|(s4_written[lane] & written_own)) : (s4_read_valid[lane] & ~read_own & ~s4_read_killed[lane]);
+      producer_valid[lane] = bypass ? ~(|(s4_written[lane] & written_own)) : (s4_read_valid[lane] & ~read_own &
+        ~(s4_read_corrected[lane] ? s4_read_corrected_killed[lane] : read_killed));
     end
   end
 

@@ -14,7 +14,8 @@ module rep_window
   input  logic [6*POS_BITS-1:0] read_position,
   output logic [47:0]           read_preg,
   output logic [5:0]            read_valid,
-  output logic [5:0]            read_killed,
+  output logic [5:0]            read_corrected,
+  output logic [5:0]            read_corrected_killed,
   input  logic                  group_valid,
   input  logic [5:0]            lane_valid,
   input  logic [47:0]           ren_preg,
@@ -42,6 +43,8 @@ module rep_window
 
   logic [WIN_DEPTH-1:0] entry_valid;
   logic [WIN_DEPTH-1:0] entry_match;
+  logic [WIN_DEPTH-1:0] entry_correct;
+  logic [WIN_DEPTH-1:0] entry_correct_match;
   logic [WIN_DEPTH-1:0] claim;
   logic [WIN_DEPTH-1:0] fill_enable;
   logic [WIN_DEPTH-1:0] entry_bit [8];
@@ -218,6 +221,8 @@ module rep_window
     end
 
     assign entry_match[p] = fill_enable[p] ? |(fill_hit & fill_match) : stored_match;
+    assign entry_correct[p] = |correct_hit;
+    assign entry_correct_match[p] = (|correct_hit) & stored_match;
   end
 
   // valid bits
@@ -253,7 +258,8 @@ module rep_window
         read_preg[8*lane + b] = |(read_hot & entry_bit[b]);
       end
       read_valid[lane] = |(read_hot & entry_valid);
-      read_killed[lane] = update & (|(read_hot & entry_match));
+      read_corrected[lane] = |(read_hot & entry_correct);
+      read_corrected_killed[lane] = update & (|(read_hot & entry_correct_match));
     end
   end
 
