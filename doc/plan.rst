@@ -10,7 +10,7 @@ count of the live aliases on each physical register holds the register's release
 Commits train the predictor.
 
 REP is one flat level, ``rep``, on the ASAP7 PDK with the seven-layer stack (M1 to M7), clocked at 850 MHz
-(1.1765 ns). At the built window depth of 32 it synthesizes to 74,472 standard cells and 18 table memories
+(1.1765 ns). At the built window depth of 32 it synthesizes to 74,715 standard cells and 18 table memories
 (``fakeregfile_128x64``). It takes one group a cycle without stalls and returns each group's result on ``ali_*`` six
 cycles after decode presented it. The ports, the configuration registers and the behaviour seen at them are specified
 in *REP interface*, and this document does not repeat them.
@@ -62,8 +62,8 @@ RTL of the same commit was synthesized once more with the hierarchy kept (``read
 and its script is not kept. It gives 69,349 standard cells, 921 (1.3%) more than the flat netlist, because no logic
 is shared or removed across the boundaries of the units. After the training queue's read select was recoded as
 one-hot places (r18, commit f19a3a7), the flat netlist has 67,599 standard cells, 8,396 of them flip-flops. The
-mends to the refused lane's entry, the lookup of an entry being written and the emptied entry (r30) bring it to 74,472
-standard cells, 8,725 of them flip-flops, mostly for the correction port of the producer window, the register of the
+mends to the refused lane's entry, the lookup of an entry being written and the emptied entry (r30) bring it to 74,715
+standard cells, 8,731 of them flip-flops, mostly for the correction port of the producer window, the register of the
 written entry in each table and the redirection in S5. The table below is of the hierarchical run before them.
 
 ================================  ========  ============  ===========  ========
@@ -337,8 +337,8 @@ This gives a core of 211.680 x 131.760 um (27,891 um2, aspect 1.607, 50.1% at si
 
 The first outline, 204.864 x 127.98 um, came from the estimate of 50,000 cells and was replaced at freeze (see
 `Size`_). The RTL changes after freeze add standard cells to the same outline. The netlist of the mends to the refused
-lane's entry, the lookup of an entry being written and the emptied entry (r30) fills it to 53.1% at the floorplan
-(9,761 um2 of standard cells).
+lane's entry, the lookup of an entry being written and the emptied entry (r30) fills it to 53.2% at the floorplan
+(9,769 um2 of standard cells).
 
 Placement
 ~~~~~~~~~

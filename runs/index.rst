@@ -36,7 +36,7 @@ r26  3459d86  ECO, GDS, sign-off       -56.7    -2,415   -11.8     0          16
 r27  87645b6  ECO, GDS, sign-off       -58.5    -2,994   +0.1      0          32       11,496
 r28  5fc70ad  ECO repair, stopped      +13.0    0        +5.0      0          --       --
 r29  3905c3a  ECO, GDS, sign-off       -31.5    -341     -4.6      0          25       11,466
-r30  2c5b9bd  placement (RTL mends)    -31.4    -252.8   --        --         --       11,031
+r30  2c5b9bd  global route (RTL mends) -139.6   -3,815   -31.5     0          --       --
 ===  =======  =======================  =======  =======  ========  =========  =======  =======
 
 * `r01 <r01_first_synthesis.rst>`_ first synthesis and the choice of window depth

@@ -47,20 +47,22 @@ after the change::
    emptied_entry     train, depth32, depth96      BENCH FAIL        BENCH PASS
    written_entry     tables, depth32, depth96     BENCH FAIL        BENCH PASS
 
-The generator stops with an error when a case does not take place as described: refused_entry needs a refusal by
-the count, more than 50 aliases kept after it and 20 full registers released within 3 cycles of their last
-decrement (21 and 60 in the counts run); emptied_entry needs more than 100 kept aliases and then 300 cycles without
-a flush (27 flushes in the train run, the last at cycle 2752); written_entry needs 150 lookups that meet the write of their
-own entry, each predicted (283 of 283). A fourth case, corrected_entry (counts; depth runs with 20 positions), runs
-loops of three, four and five groups at a distance of three to five destinations, so that lanes alias a refused
-lane's own register through its corrected entry at all 32 window positions. It was added after the first mutant run
-of this RTL left survivor 18 (``rep_window.sv``, bit 1 of the correction data of entry 3 inverted), which no run
-read back; the next mutant run on the same RTL no longer lists it among the survivors.
+The generator stops with an error when a case does not take place as described: refused_entry needs a refusal by the
+count, more than 50 aliases kept after it and 20 full registers released within 3 cycles of their last decrement (21 and
+60 in the counts run); emptied_entry needs more than 100 kept aliases and then 300 cycles without a flush (27 flushes in
+the train run, the last at cycle 2752); written_entry needs 150 lookups that meet the write of their own entry, each
+predicted (283 of 283). A fourth case, corrected_entry (counts; depth runs with 20 positions), runs loops of three, four
+and five groups at a distance of three to five destinations, so that lanes alias a refused lane's own register through
+its corrected entry at all 32 window positions. It was added after the first mutant run of this RTL left survivor 18
+(``rep_window.sv``, bit 1 of the correction data of entry 3 inverted), which no run read back; the next mutant run on
+the same RTL no longer lists it among the survivors.
 
 ``signoff run --only lock,design,bench,coverage,mutants`` on the committed RTL and cases: lock, design, bench (12
 runs), coverage (100% of lines and branches) and mutants passed; 29 of 30 mutants killed (survivor 10, a memory
 read gate's reset term) and 17 of 20 control mutants (survivors 91, 102 and 109, the queue and count-group gate
-terms explained in r21). Model unit tests: 37 passed. The window-depth runs at 32 and 96 pass.
+terms explained in r21). Model unit tests: 37 passed. The window-depth runs at 32 and 96 pass. On 3d2516a (below) the
+same check passed again: coverage 100%, 29 of 30 and 17 of 20 (survivors 10, and 91, 109 and 111, the last the bank's
+S2 clock gate enable held at 1, also explained in r21).
 
 Placement
 ---------
@@ -92,6 +94,46 @@ from the result registers through the correction select of every window entry, w
 as a chain of ten buffers. The block's worst paths before and after are the memory write inputs, which the placement
 repair buffers as chains of BUFx3 along the memory's pin edge (25 to 28 in a row); r29's later stages met them.
 
+Global route of 2c5b9bd
+-----------------------
+
+The same build went on through the tree and its repair (setup +6.9 ps, hold +4.9 ps in func and +5.0 ps in shift
+after the repair, 2,408 hold buffers in func) to the global route::
+
+   [INFO GRT-0096] Final congestion report:
+   Total          3246689       1729556           53.27%             0 /  0 /  0
+   worst slack max -90.29          (before the sizing at global route)
+   worst slack max -139.58         (after it and the incremental route of the nets it changed)
+   worst slack min -31.50
+
+Overflow is 0, at 53.3% use (r27: 47.3%). By endpoint group, in a session of its own on ``7_1_global_route.odb``
+(``estimate_parasitics -global_routing`` without a global route loaded; on a placed database the same script gives the
+placement estimate, so these are not the flow's global-route parasitics), the worst were ``u_alias.s4_read_killed`` at -91.5 ps,
+``s4_read_preg`` -26.8, ``ali_preg`` -21.2, the window's valid bits -12.5 and ``ali_lane_alias`` -9.9 ps; the S4 targets
+read +65.9 ps and the bank S2 registers +35.1 ps. The kill of a window read had moved into S3 as a read of each entry's
+invalidation, which waits for rep_alias's compare of the filled registers (from ``fill_position`` through the fill
+select, the compare and the 32-entry read, 1,210 ps of data path). The detailed route of that database was stopped half
+an hour in, in its first iteration, since the path had to change first.
+
+3d2516a restores the S4 compare of the read register with the ``ren_preg`` of the group in S5, and only a read of an
+entry corrected in the same S3 cycle takes its kill from the window (the entry's compare with the register before the
+correction, two flip-flops a lane). The bench and both depth runs pass on it. Its placement, by the same script on
+``5_place.odb`` of the rebuilt folder::
+
+   endpoints                        2c5b9bd          3d2516a
+   ali_preg (S5)                    -8.7             -2.9
+   s5_target (S4)                   +92.0            +43.0
+   s4_read_preg (S3)                +4.8             -4.4
+   window entries                   +60.0            +0.2
+   window valid bits                +32.9            +4.2
+   rep_refcnt                       -2.3             -1.4
+   bank S2                          +3.6             +2.7
+   block WNS / TNS                  -31.44 / -252.8  -20.28 / -77.5
+   utilization once placed          58.1%            57.9%
+   cells after synthesis            74,472           74,715
+   flip-flops                       8,725            8,731
+   starting utilization             53.1%            53.2%
+
 The outline
 -----------
 
@@ -103,6 +145,7 @@ standard cells and 5,056.1 um2 of memories over 27,891 um2).
 Not done
 --------
 
-The layout of this RTL has not been finished: ``make signoff THREADS=10 DROUTE_END_ITER=14`` was started at 2c5b9bd
-from an empty build folder, and the stages that it reaches are listed in the README. Timing on the changed paths
-after routing, and sign-off, are therefore not known yet.
+The layout of this RTL has not been finished: ``make signoff THREADS=10 DROUTE_END_ITER=14`` was started again at
+3d2516a on the same build folder (every stage from synthesis on is redone, since the RTL changed), and the stages that
+it reaches are listed in the README. Timing on the changed paths after routing, and sign-off, are therefore not
+known yet.

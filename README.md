@@ -79,10 +79,10 @@ report of that run ([runs/r29_signoff.txt](runs/r29_signoff.txt)).
 | placed setup slack (SS, ideal clock, scan flops, gates, derates) | no worse than -59 ps | -10.7 ps | r18 | 55873e0 |
 | standard cells | 50,000 planned, at most 100,000 | 74,472 after synthesis of 2c5b9bd (r30); r29: 67,581 after synthesis, 78,903 in the final database (4,391 hold buffers) | r30, r29 (`make checks`, ECO report) | 2c5b9bd, 3905c3a |
 | window depth | nearest 50,000 cells in 32 to 96 | 32 (68,286 cells; 83,916 at 64) | r01, r03 | 46b9535 |
-| groups per 100 cycles | at least 100 | 100 | r30 (bench) | 2c5b9bd |
-| alias latency | at most 6 cycles | 6 | r30 (bench) | 2c5b9bd |
-| line and branch coverage | at least 90% | 100% of lines and of branches | r30 (coverage) | 2c5b9bd |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four survivors are among those explained in r21 | r30 (mutants) | 2c5b9bd |
+| groups per 100 cycles | at least 100 | 100 | r30 (bench) | 3d2516a |
+| alias latency | at most 6 cycles | 6 | r30 (bench) | 3d2516a |
+| line and branch coverage | at least 90% | 100% of lines and of branches | r30 (coverage) | 3d2516a |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four survivors are among those explained in r21 | r30 (mutants) | 3d2516a |
 | port register offset from mean clock arrival | at most 59 ps at every corner (sign-off's bar 58.8 ps) | 52.8 / 34.8 / 24.5 ps (SS / TT / FF), 0 of 1,610 port registers over | r29 | 3905c3a |
 | clock slew at TT | at most 60 ps | 59.3 ps, 0 of 8,396 pins over | r29 | 3905c3a |
 | IR drop per rail (static, supplies at the 1,104 M7 pin shapes of each rail) | at most 3% (21 mV), about 16 mV of it in the memory block | VDD 2.39% (16.7 mV at x 74.0, y 61.8 um), VSS 2.28% (16.0 mV at x 52.0, y 79.9 um), both among the memory columns | r29 | 3905c3a |
