@@ -25,11 +25,12 @@ The RTL changed at 2c5b9bd, after the last layout: a lane refused in S5 no longe
 producer window (its entry is corrected one cycle later and the next group's lanes aliased through it are
 redirected), a lookup that meets the training write of its own entry reads that entry, and a failing prediction at
 confidence 0 with no nearest match empties its entry ([runs/r30_alias_mends.rst](runs/r30_alias_mends.rst)). The
-bench, coverage and mutants pass on it, and each new directed case fails on the RTL before it. Its layout has been
-started from an empty build folder (`make signoff THREADS=10 DROUTE_END_ITER=14` at 2c5b9bd) and has not been
-finished, so neither timing on the changed paths after routing nor sign-off of this RTL is known. On placement
-parasitics its alias paths read -0.6 ps (S5), +123.0 ps (S4) and +0.4 ps (S3), against -4.2, +109.7 and +78.3 ps
-before (r30). Everything below that names r29 or an earlier run is of the RTL before 2c5b9bd.
+bench, coverage and mutants pass on it, and each new directed case fails on the RTL before it. Its first global
+route (0 overflow, -139.6 ps after sizing) showed the kill of a window read in S3 as the worst path, which 3d2516a
+moved back to S4. The layout of 3d2516a has been started (`make signoff THREADS=10 DROUTE_END_ITER=14`) and has not
+been finished, so neither timing on the changed paths after routing nor sign-off of this RTL is known. On placement
+parasitics its alias paths read -2.9 ps (S5), +43.0 ps (S4) and -4.4 ps (S3), against -4.2, +109.7 and +78.3 ps
+before the mends (r30). Everything below that names r29 or an earlier run is of the RTL before 2c5b9bd.
 
 The last whole sign-off run is r29's, on the
 timing ECO's database of the flow at commit 3905c3a, built in a fresh checkout from an empty build folder with a
@@ -77,7 +78,7 @@ report of that run ([runs/r29_signoff.txt](runs/r29_signoff.txt)).
 |---|---|---|---|---|
 | clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -31.5 ps setup (SS, 20 endpoints), -4.6 ps hold (FF, 43 endpoints, both modes) | r29 | 3905c3a |
 | placed setup slack (SS, ideal clock, scan flops, gates, derates) | no worse than -59 ps | -10.7 ps | r18 | 55873e0 |
-| standard cells | 50,000 planned, at most 100,000 | 74,472 after synthesis of 2c5b9bd (r30); r29: 67,581 after synthesis, 78,903 in the final database (4,391 hold buffers) | r30, r29 (`make checks`, ECO report) | 2c5b9bd, 3905c3a |
+| standard cells | 50,000 planned, at most 100,000 | 74,715 after synthesis of 3d2516a (r30); r29: 67,581 after synthesis, 78,903 in the final database (4,391 hold buffers) | r30, r29 (`make checks`, ECO report) | 3d2516a, 3905c3a |
 | window depth | nearest 50,000 cells in 32 to 96 | 32 (68,286 cells; 83,916 at 64) | r01, r03 | 46b9535 |
 | groups per 100 cycles | at least 100 | 100 | r30 (bench) | 3d2516a |
 | alias latency | at most 6 cycles | 6 | r30 (bench) | 3d2516a |
@@ -89,7 +90,7 @@ report of that run ([runs/r29_signoff.txt](runs/r29_signoff.txt)).
 | power (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 55.4 mW: memories 27.0, clock 7.2, sequential 7.3, combinational 13.9, leakage 0.15 | r29 | 3905c3a |
 | SLVT share | at most 35% | 2.3% of 78,903 cells | r29 (`make checks`) | 3905c3a |
 | M6 / M7 strap share | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r29 (`make checks`) | 3905c3a |
-| starting utilization | 50% | 50.1% at sizing at RTL freeze; 53.1% of the same core at the floorplan of 2c5b9bd (r29: 51.0%), see Open | r30 (floorplan report), r29 (`make checks`) | 2c5b9bd, 3905c3a |
+| starting utilization | 50% | 50.1% at sizing at RTL freeze; 53.2% of the same core at the floorplan of 3d2516a (r29: 51.0%), see Open | r30 (floorplan report), r29 (`make checks`) | 3d2516a, 3905c3a |
 | global route overflow | none | 0 at 47.27% use (the route stage's global route, b2) | r27 | 87645b6 |
 | setup and hold on global-route parasitics | not negative | +0.02 ps setup after sizing, -12.0 ps hold, left to the ECO (b2) | r27 | 87645b6 |
 | detailed route violations | none | 25 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 131 | r29 | 3905c3a |
@@ -131,14 +132,15 @@ RTL freeze is declared at commit 22337b6 with the outline: a core of 211.680 x 1
 216.000 x 136.080 um (29,393 um2). Later RTL changes, each with its reason from a report: the training queue's read
 select (f19a3a7, sign-off's worst setup path of r16) and the clock root cells (f19a3a7, the review of the clock
 root); the refused lane's entry, the lookup of an entry being written and the emptied entry at confidence 0 (2c5b9bd,
-three faults shown with legal input, r30). The floorplan keeps the frozen outline since 2c5b9bd instead of sizing it
+three faults shown with legal input, r30) and the kill of a window read that it moved (3d2516a, the worst path of
+r30's first global route). The floorplan keeps the frozen outline since 2c5b9bd instead of sizing it
 from the netlist.
 
 Open:
 
-- Layout and sign-off of the RTL of 2c5b9bd (r30): started, not finished. The layout figures in the table are r29's,
+- Layout and sign-off of the RTL of 3d2516a (r30): started, not finished. The layout figures in the table are r29's,
   of the RTL before it, and the figures of signoff/pending are r29's too.
-- Starting utilization: the RTL changes after freeze fill the frozen outline to 53.1% at the floorplan, over the
+- Starting utilization: the RTL changes after freeze fill the frozen outline to 53.2% at the floorplan, over the
   50% at which it was sized; the outline is a locked limit, so the core was not enlarged.
 
 - Routing (C4): every route since r23 stops in the same spots at the top of the lane 4 and lane 5 columns, among
