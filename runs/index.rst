@@ -37,6 +37,7 @@ r27  87645b6  ECO, GDS, sign-off       -58.5    -2,994   +0.1      0          32
 r28  5fc70ad  ECO repair, stopped      +13.0    0        +5.0      0          --       --
 r29  3905c3a  ECO, GDS, sign-off       -31.5    -341     -4.6      0          25       11,466
 r30  2c5b9bd  global route (RTL mends) -139.6   -3,815   -31.5     0          --       --
+r30  3d2516a  global route, overflow    --       --       --        197        --       --
 ===  =======  =======================  =======  =======  ========  =========  =======  =======
 
 * `r01 <r01_first_synthesis.rst>`_ first synthesis and the choice of window depth

@@ -142,10 +142,29 @@ The floorplan had sized the core from the netlist at 50% utilization. With 74,47
 limits hold. The floorplan now sets the frozen outline, and the new netlist fills it to 53.1% (9,760.6 um2 of
 standard cells and 5,056.1 um2 of memories over 27,891 um2).
 
+Global route of 3d2516a
+-----------------------
+
+``make signoff THREADS=10 DROUTE_END_ITER=14`` at 3d2516a on the same build folder redid every stage from synthesis.
+After the tree's repair: setup +5.4 ps, hold +4.9 ps (func), hold +3.8 ps (shift), 3,673 hold buffers in all. The
+global route then ended with overflow after its 30 extra iterations, and the stage failed::
+
+   M4              645317        376180           58.29%             1 /  0 /  1
+   M5              542413        308632           56.90%             0 /  6 / 191
+   M6              623894        312310           50.06%             1 /  0 /  3
+   M7              293169         94610           32.27%             0 /  1 /  2
+   Total          3246432       1839263           56.65%             2 /  7 / 197
+   [INFO GRT-0018] Total wirelength: 1285670 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Use rose from 53.3% (2c5b9bd) to 56.7% and wire length from 1,213,107 to 1,285,670 um (+6%) for 243 more cells, so
+the two placements differ more than the netlists do. The congestion report of the last iteration names four spots,
+all in the strip below the memories and the lane 3 and 4 channel (x 53 to 71 um, y 3 to 17 um); where the 191 M5
+overflows lie was not read. No change was tried on it in this run.
+
 Not done
 --------
 
-The layout of this RTL has not been finished: ``make signoff THREADS=10 DROUTE_END_ITER=14`` was started again at
-3d2516a on the same build folder (every stage from synthesis on is redone, since the RTL changed), and the stages that
-it reaches are listed in the README. Timing on the changed paths after routing, and sign-off, are therefore not
-known yet.
+The layout of 3d2516a stops at its global route, which overflows (197, mostly M5). Its cause, a route of this RTL,
+timing on the changed paths after routing, and sign-off are not known yet. The build folder holds every stage up to
+``6_2_repair.odb`` of 3d2516a.

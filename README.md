@@ -27,8 +27,9 @@ redirected), a lookup that meets the training write of its own entry reads that 
 confidence 0 with no nearest match empties its entry ([runs/r30_alias_mends.rst](runs/r30_alias_mends.rst)). The
 bench, coverage and mutants pass on it, and each new directed case fails on the RTL before it. Its first global
 route (0 overflow, -139.6 ps after sizing) showed the kill of a window read in S3 as the worst path, which 3d2516a
-moved back to S4. The layout of 3d2516a has been started (`make signoff THREADS=10 DROUTE_END_ITER=14`) and has not
-been finished, so neither timing on the changed paths after routing nor sign-off of this RTL is known. On placement
+moved back to S4. The layout of 3d2516a (`make signoff THREADS=10 DROUTE_END_ITER=14`) met setup and hold after the
+tree's repair but stopped at its global route, with 197 overflows (191 on M5) at 56.7% use, so neither timing on the
+changed paths after routing nor sign-off of this RTL is known. On placement
 parasitics its alias paths read -2.9 ps (S5), +43.0 ps (S4) and -4.4 ps (S3), against -4.2, +109.7 and +78.3 ps
 before the mends (r30). Everything below that names r29 or an earlier run is of the RTL before 2c5b9bd.
 
@@ -138,7 +139,8 @@ from the netlist.
 
 Open:
 
-- Layout and sign-off of the RTL of 3d2516a (r30): started, not finished. The layout figures in the table are r29's,
+- Layout and sign-off of the RTL of 3d2516a (r30): the global route overflows (197, mostly M5 vertical, against 0
+  at 53.3% use for 2c5b9bd), and its cause has not been read from the congestion map yet. The layout figures in the table are r29's,
   of the RTL before it, and the figures of signoff/pending are r29's too.
 - Starting utilization: the RTL changes after freeze fill the frozen outline to 53.2% at the floorplan, over the
   50% at which it was sized; the outline is a locked limit, so the core was not enlarged.
