@@ -478,6 +478,8 @@ group. The memory clock gates stay on the root and are moved beside their memory
 clocked within about 16 ps of the registers' mean arrival (r16, -16.4 to +9.6 ps at SS). The stage budgets above allowed
 one gate delay of memory clock lateness, which the memory input paths no longer get and the read path no longer loses.
 
+Clock nets are routed on M3 to M7, so that their vertical runs have the same three layers as a signal's.
+
 The ungated branch serves about 130 registers scattered over the core, so some of its leaf nets are long. Before
 global routing, the registers of such a net that lie more than 10 um from its driver are gathered into clusters,
 each with a buffer of its own among its registers.

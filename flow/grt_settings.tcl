@@ -12,6 +12,16 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M6 0.10
 set_global_routing_layer_adjustment M7 0.05
 
+# clock layers
+# The platform lets clock nets use M4 to M7, so their vertical runs have only M5 and M7. In the build of 3d2516a
+# 58 clock buffers, 44 of them in the trees of the training queue's gated clocks, stood at x 73.6 um on the east
+# edge of the lane 4 memories' halo, driving registers in the strip below the memories and east of the memory block.
+# Their nets ran up to 16 deep on M5 in the one gcell column beside the halo, where an M5 edge holds about 10 (the
+# guides' use above 10 there sums to 161, of the router's 197 overflows), while M3 in the same column, over the
+# halo, carried 2 to 4 wires. Clock nets may also use M3, so that a vertical run has the three layers that a
+# signal's has.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
+
 # clock nets
 # The clock nets have the default rule (flow/cts.tcl). A rule of double width on all 1,787 nets of the clock
 # network left 27,191 "Rect Only" violations on M4 and M5 after the detailed router's first iteration (r15), since

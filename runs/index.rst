@@ -83,6 +83,8 @@ r30  3d2516a  global route, overflow    --       --       --        197        -
   -31.5 ps, hold -4.6 ps), and the sign-off of the release build
 * `r30 <r30_alias_mends.rst>`_ mends to the refused lane's entry, the lookup of an entry being written and the emptied
   entry, with their directed cases, placement before and after, and the frozen outline
+* `r31 <r31_global_route_clock_layers.rst>`_ the global route of 3d2516a: clock nets on M5 beside the lane 4 halo,
+  clock nets on M3 to M7, and twin clock gates for the training queue tried and dropped
 
 ``signoff.csv`` holds the sign-off figures of r29's ``--record`` run on the release build (3905c3a). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
