@@ -89,4 +89,27 @@ among signal nets, and the hold repair added 1,075 buffers: 511 in the two 10 um
 in the top row of bins, 134 in the bottom row and 179 elsewhere (a scratch count by 10 um bins, not kept).
 The twins moved the congestion rather than removing it, and were dropped.
 
+The limit of the router's negotiation
+-------------------------------------
+
+The flow's global route ran 30 extra iterations (``-congestion_iterations 30``) and stopped with the six overflows
+above. A scratch session ran the same route, clock nets on M3 to M7, on the database of the first scratch session
+(the same placement and tree as ``6_2_repair.odb``, which the tree stage then rebuilt identically, 3,673 hold
+buffers) with a limit of 100, at 5 threads::
+
+   extra iterations run        36 (the router ends them once nothing overflows)
+   M2              486930        309518           63.57%             0 /  0 /  0
+   M3              654709        396129           60.50%             0 /  0 /  0
+   M4              645317        342786           53.12%             0 /  0 /  0
+   M5              542413        249280           45.96%             0 /  0 /  0
+   M6              623894        322309           51.66%             0 /  0 /  0
+   M7              293169        103536           35.32%             0 /  0 /  0
+   Total          3246432       1723558           53.09%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1207311 um
+   [INFO GRT-0303] Global routing runtime = 00:41:36
+
+The negotiation had not ended at 30: six more iterations took the overflow to 0, with 6% less wire than the route
+stopped at 30 (1,207,311 against 1,286,114 um) and 53.1% use. ``flow/grt_settings.tcl`` now gives the router 100
+extra iterations.
+
 .. the rest of this record follows the runs below
