@@ -34,6 +34,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_
 # resistance of each layer into account, and gives a tenth of the nets, the most critical ones, precedence; a
 # probe so read -41.7 ps (r14).
 # The router stops negotiating after -congestion_iterations extra iterations. At 30, the route of 3d2516a with clock
-# nets on M3 left 6 horizontal overflows of 1; the same route went on to 0 at its 36th extra iteration (r31). The
+# nets on M3 left 6 horizontal overflows of 1; the same route went on to 0 at its 35th extra iteration (r31). The
 # router ends the extra iterations as soon as nothing overflows, so the limit costs only a route that needs them.
 set route_args {-verbose -congestion_iterations 100 -resistance_aware -critical_nets_percentage 10}

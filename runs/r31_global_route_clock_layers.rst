@@ -97,7 +97,7 @@ above. A scratch session ran the same route, clock nets on M3 to M7, on the data
 (the same placement and tree as ``6_2_repair.odb``, which the tree stage then rebuilt identically, 3,673 hold
 buffers) with a limit of 100, at 5 threads::
 
-   extra iterations run        36 (the router ends them once nothing overflows)
+   extra iterations run        35 (the router ends them once nothing overflows)
    M2              486930        309518           63.57%             0 /  0 /  0
    M3              654709        396129           60.50%             0 /  0 /  0
    M4              645317        342786           53.12%             0 /  0 /  0
@@ -108,8 +108,29 @@ buffers) with a limit of 100, at 5 threads::
    [INFO GRT-0018] Total wirelength: 1207311 um
    [INFO GRT-0303] Global routing runtime = 00:41:36
 
-The negotiation had not ended at 30: six more iterations took the overflow to 0, with 6% less wire than the route
+The negotiation had not ended at 30: five more iterations took the overflow to 0, with 6% less wire than the route
 stopped at 30 (1,207,311 against 1,286,114 um) and 53.1% use. ``flow/grt_settings.tcl`` now gives the router 100
 extra iterations.
+
+The flow's global route
+-----------------------
+
+``make global_route THREADS=10`` in the build folder of 3d2516a with the flow of cdcafd8 (clock nets on M3 to M7,
+100 extra iterations; later commits changed only comments and documents), on the same ``6_2_repair.odb``: the
+same 35 extra iterations and the same table as the scratch route above (0 overflow, 53.09%, 1,207,311 um), in 39
+min. Then, from ``global_route_timing.rpt`` and the log::
+
+   worst slack max   -88.55 ps (tns -4,935.35 ps, 280 endpoints)     before the sizing at global route
+   sizing            245 cells resized (80 up, 165 to a faster flavour), +0.04 ps on the estimate before the
+                     incremental route
+   worst slack max   -34.94 ps (tns -131.12 ps)                       after the incremental route of those nets
+   worst slack min   -17.19 ps
+   hold buffers      3,673
+   electrical        2,496 slew and 54 capacitance violators, left to the ECO by design
+
+The worst setup path after the sizing runs from ``u_alias.ali_valid`` to ``u_alias.s4_read_preg[0]``; the S3 read of
+the window again. r29's ECO started from -92.2 ps of setup and -31.0 ps of hold on its own extraction and reached
++60.2 ps before its route, so the route stage was started on this database:
+``make route THREADS=14 DROUTE_END_ITER=14``, with the records' probe limit of 14 iterations.
 
 .. the rest of this record follows the runs below
