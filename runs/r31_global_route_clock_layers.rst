@@ -14,7 +14,8 @@ the two-dimensional overflows of its last iteration (four spots with an overflow
 ``-allow_congestion`` (same settings and result: 197 overflows, 191 on M5, 1,285,670 um; 28 min 33 s at 8 threads)
 and wrote its guides. A scratch script counted, for each 0.57 um gcell and layer, the guides that cross each gcell
 edge in the layer's direction, and did the same for the guides that the database of 2c5b9bd's global route (0
-overflow) holds. Neither script is kept. The ``gui::dump_heatmap`` command of this OpenROAD gives no routing map
+overflow) holds. Those scratch scripts are not kept; ``scripts/guide_heat.py`` draws the same count from a
+database's guides. The ``gui::dump_heatmap`` command of this OpenROAD gives no routing map
 without the GUI (GUI-0072).
 
 ::
@@ -23,6 +24,13 @@ without the GUI (GUI-0072).
    M5 edges above 10, 3d2516a                      x 72.96 um: 44 edges, y 14.2 to 38.8 um, 161 over 10
                                                    x 73.53 and 74.10 um: 13 edges, 15 over; elsewhere 5
    the same, 2c5b9bd                               none
+
+.. image:: r31_m5_guides.png
+
+(``scripts/guide_heat.py --layer M5 --limit 10`` on the scratch session's database of the route of 3d2516a, which
+holds its guides: guides across each M5 gcell edge, grey from 0 to 10, red above 10, memories outlined in blue. The
+script was written after the counts above and gives the same: largest 16, 44 edges above 10 at x 72.96 um. On the
+flow's global route below it reads a largest count of 10 and no edge above 10.)
 
 The overflow is one gcell column, x 72.96 to 73.53 um, beside the east halo of the lane 4 memories (the column ends
 at 72.40 um and its halo at 73.48 um), from the bottom of the table 1 memory up to y 39 um. M3 in that column, over
