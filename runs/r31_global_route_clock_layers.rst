@@ -141,4 +141,22 @@ the window again. r29's ECO started from -92.2 ps of setup and -31.0 ps of hold 
 +60.2 ps before its route, so the route stage was started on this database:
 ``make route THREADS=14 DROUTE_END_ITER=14``, with the records' probe limit of 14 iterations.
 
-.. the rest of this record follows the runs below
+The route stage
+---------------
+
+``make route THREADS=14 DROUTE_END_ITER=14`` on that database, started at 01:21 UTC. The router's counts after
+iterations 0 to 13::
+
+   81,275  38,642  36,031  8,881  4,442  3,100  2,228  1,740  1,635  1,387  1,162  925  790  709
+
+(r29's route stage, on the RTL before the mends: 131 after iteration 14.) After iteration 13 the 709 violations are
+217 end-of-line keep-out, 188 shorts, 139 corner spacing and 73 metal spacing; 214 on M3, 194 on M2, 169 on M6, 41
+on M5 and 38 on M4.
+
+.. image:: r31_route_heat.png
+
+(``scripts/route_heat.py`` on ``route_drc.rpt-13.rpt``.) They lie in the strip above the memories at the lane 4 and
+5 columns, the spot where every route since r23 has ended, over the north memories of lanes 3 to 5, and in two
+spots east of the memory block. Iteration 14 was still running at 03:28 UTC, when this record was written; the
+route's end, the ECO on it (which routes every net again with its own global route), finish and sign-off have not
+run.
