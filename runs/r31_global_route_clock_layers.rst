@@ -160,3 +160,5 @@ on M5 and 38 on M4.
 spots east of the memory block. Iteration 14 was still running at 03:28 UTC, when this record was written; the
 route's end, the ECO on it (which routes every net again with its own global route), finish and sign-off have not
 run.
+
+The stage stopped in iteration 14 without a database; r32 runs it again on the same global route.

@@ -33,9 +33,11 @@ one gcell column beside the lane 4 memories' halo, full of the training queue's 
 and M7 for vertical runs; with clock nets allowed on M3 too and the router's negotiation allowed to run to its end (35 extra
 iterations, where the limit had been 30), the same database routes globally with 0 overflow at 53.1% use, and
 -34.9 ps of setup and -17.2 ps of hold on global-route estimates after sizing
-([runs/r31_global_route_clock_layers.rst](runs/r31_global_route_clock_layers.rst)). Its detailed route (probe limit of 14 iterations) had 709 violations after iteration 13, most at the top of the
-lane 4 and 5 columns and over the north memories of lanes 3 to 5; the timing ECO, finish and sign-off of it have
-not run, so neither timing on the changed paths after routing nor sign-off of this RTL is known. On placement
+([runs/r31_global_route_clock_layers.rst](runs/r31_global_route_clock_layers.rst)). Its route stage, run again to its end at the same flow (probe limit of 14 iterations), ended with 623 violations,
+most in the strip above the lane 3 to 5 columns and over the north memories of lanes 3 to 5
+([runs/r32_route_and_eco.rst](runs/r32_route_and_eco.rst)); the timing ECO on it was started and its figures,
+finish and sign-off are not in yet, so neither timing on the changed paths after routing nor sign-off of this RTL
+is known. On placement
 parasitics its alias paths read -2.9 ps (S5), +43.0 ps (S4) and -4.4 ps (S3), against -4.2, +109.7 and +78.3 ps
 before the mends (r30). Everything below that names r29 or an earlier run is of the RTL before 2c5b9bd.
 
@@ -147,8 +149,8 @@ Open:
 
 - Layout and sign-off of the RTL of 3d2516a (r30): the global route overflowed (197, mostly M5 vertical, against 0
   at 53.3% use for 2c5b9bd). With clock nets on M3 to M7 and up to 100 extra iterations of the router (r31) it has 0
-  overflow at 53.1% use (-34.9 ps setup, -17.2 ps hold on its estimates). Its route stage had 709 violations
-  after iteration 13 of 14; the ECO and sign-off of that database are still to run. The layout figures in the table are r29's, of the RTL before it, and the figures of signoff/pending are r29's too.
+  overflow at 53.1% use (-34.9 ps setup, -17.2 ps hold on its estimates). Its route stage ended at 623 violations
+  after iteration 14 (r32); the ECO, finish and sign-off of that database have not finished. The layout figures in the table are r29's, of the RTL before it, and the figures of signoff/pending are r29's too.
 - Starting utilization: the RTL changes after freeze fill the frozen outline to 53.2% at the floorplan, over the
   50% at which it was sized; the outline is a locked limit, so the core was not enlarged.
 
