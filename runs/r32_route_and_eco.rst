@@ -38,7 +38,12 @@ M4, 9 on M7 and 28 on vias. By place (a scratch count of their boxes)::
 
 .. image:: r32_route_heat.png
 
-(``scripts/route_heat.py`` on ``route_drc.rpt``.) r29's route stage, on the RTL before the mends, ended at 131.
+(``scripts/route_heat.py`` on ``route_drc.rpt``.) A scratch session on ``7_route.odb`` counted the signal pins of
+the standard cells in the first three places, over their area outside the memories: 8.9 pins per um2 in the strip
+above the lane 3 to 5 columns, 9.8 over the north memories and 14.8 in the spot east of the memory block at y 85 to
+100 um, against 13.8 for the whole core outside the memories. So the first two are not dense in pins; the violations
+there lie on nets of 5 to 7 pins (median), and name nets of the flat netlist but for 30 references over the north
+memories (26 to ``u_alias`` nets, 4 to lane 0 nets). The east spot is dense in pins (348 OA222x2 cells among 1,428). r29's route stage, on the RTL before the mends, ended at 131.
 The ECO routes every net again with its own global route, so these violations stand only in the route whose
 extraction the ECO's repair reads.
 
@@ -48,4 +53,26 @@ worst hold -16.03 ps; slew, capacitance and hold are repaired by the ECO on the 
 The timing ECO
 --------------
 
-The ECO began at 07:17 UTC. r29's ECO took 3 h 36 min at 14 threads; its figures are not in this record yet.
+The ECO began at 07:17 UTC, at 14 threads. From ``eco.rpt`` so far, against r29 (on the RTL before the mends)::
+
+   measure                                      r29                       r32
+   func on the route's extraction               not in r29's record       -168.2 / -13.0 ps (tns -27,333.0 ps)
+                                                (r28: -115.3 / -12.7 ps)
+   clock leaf buffers (nets over 55 ps, TT)     --                        0
+   useful skew                                  --                        43 moves at clock gates (two passes), 59 buffers
+   func at the start of the repair              -92.2 / -31.0 ps          -142.7 / -12.0 ps (tns -16,893.7 ps)
+
+(setup / hold.) The worst path on the route's extraction runs from ``u_alias.ali_valid`` to
+``u_alias.u_window.g_entry[9].stored[0]``, the window's S5 write, and the useful skew's first gates are the
+window's entry gates. The worst setup slack of the same routed database on global-route estimates was -34.8 ps, so
+the extraction of its wires reads 133 ps worse (on the estimates the worst path also starts at ``u_alias.ali_valid``, and ends at
+``u_alias.s4_read_preg[0]``); r28 read -115.3 ps
+on its extraction.
+
+The repair's global route (the route stage's settings, which the ECO sources) needed 46 extra iterations to reach 0
+overflow, and took 48 min 55 s of single-threaded negotiation (53.10% use, 1,208,375 um); the route stage's own
+global route had needed 35. The ECO runs such a route in each of its three routing sessions (the functional repair,
+the shift repair and the route), so at this pace the ECO takes about 2 h more than r29's 3 h 36 min. The 511
+drivers that the repair finds without parasitics are all ``clkload`` cells, the tree's dummy loads, whose outputs
+have no net to route (a scratch session with ``report_parasitic_annotation -report_unannotated`` on the route's
+extraction).
