@@ -61,6 +61,18 @@ The ECO began at 07:17 UTC, at 14 threads. From ``eco.rpt`` so far, against r29 
    clock leaf buffers (nets over 55 ps, TT)     --                        0
    useful skew                                  --                        43 moves at clock gates (two passes), 59 buffers
    func at the start of the repair              -92.2 / -31.0 ps          -142.7 / -12.0 ps (tns -16,893.7 ps)
+   repair_design                                2,820 buffers, 1,356      3,390 buffers in 1,568 nets, 152
+                                                nets, 47 resized          resized (1,578 slew, 181 capacitance
+                                                                          violations found)
+   setup repair (60 ps margin)                  243 buffers, 1,039        291 buffers, 1,696 resized (1,495 Vt
+                                                resized, 70 pin swaps,    only), 115 pin swaps, 6 clones;
+                                                1 clone                   RSZ-0062, not every endpoint repaired
+   worst setup after the setup repair           +60.2 ps                  -38.1 ps (tns -38.8 ps), at
+                                                                          u_alias.u_result_gate.u_icg/ENA
+   hold repair (func)                           652 endpoints             223 endpoints, 166 hold buffers
+   func after the hold repair                   +60.2 / +5.0 ps           -38.1 / +5.0 ps (tns -52.0 ps)
+   hold buffers after the func repair           4,271                     3,839
+   cells added or changed in footprint          --                        4,261 (6,770 nets changed)
 
 (setup / hold.) The worst path on the route's extraction runs from ``u_alias.ali_valid`` to
 ``u_alias.u_window.g_entry[9].stored[0]``, the window's S5 write, and the useful skew's first gates are the
@@ -69,6 +81,12 @@ the extraction of its wires reads 133 ps worse (on the estimates the worst path 
 ``u_alias.s4_read_preg[0]``); r28 read -115.3 ps
 on its extraction.
 
+The setup repair stopped short of its margin (RSZ-0062): r29 ended it at +60.2 ps, while here one endpoint, the
+enable of the alias result's clock gate, is left at -38.1 ps, the other endpoints under zero add 0.7 ps of tns, and
+249 endpoints in all stay inside the 60 ps margin. The ECO's route then routes
+every net again, which took 91.7 ps of setup in r29, so this database will miss setup after the route by more than
+r29 did. The alias result's gate was among the 43 useful-skew moves (one buffer ahead of it).
+
 The repair's global route (the route stage's settings, which the ECO sources) needed 46 extra iterations to reach 0
 overflow, and took 48 min 55 s of single-threaded negotiation (53.10% use, 1,208,375 um); the route stage's own
 global route had needed 35. The ECO runs such a route in each of its three routing sessions (the functional repair,
@@ -76,3 +94,7 @@ the shift repair and the route), so at this pace the ECO takes about 2 h more th
 drivers that the repair finds without parasitics are all ``clkload`` cells, the tree's dummy loads, whose outputs
 have no net to route (a scratch session with ``report_parasitic_annotation -report_unannotated`` on the route's
 extraction).
+
+The shift mode's repair began at 09:25 UTC, with its global route, the second of the ECO, at extra iteration 24 at
+09:42. The ECO's route, its extraction after the route, finish, views and sign-off had not run when this record was
+written (09:50 UTC).

@@ -35,9 +35,10 @@ iterations, where the limit had been 30), the same database routes globally with
 -34.9 ps of setup and -17.2 ps of hold on global-route estimates after sizing
 ([runs/r31_global_route_clock_layers.rst](runs/r31_global_route_clock_layers.rst)). Its route stage, run again to its end at the same flow (probe limit of 14 iterations), ended with 623 violations,
 most in the strip above the lane 3 to 5 columns and over the north memories of lanes 3 to 5
-([runs/r32_route_and_eco.rst](runs/r32_route_and_eco.rst)); the timing ECO on it was started and its figures,
-finish and sign-off are not in yet, so neither timing on the changed paths after routing nor sign-off of this RTL
-is known. On placement
+([runs/r32_route_and_eco.rst](runs/r32_route_and_eco.rst)). The timing ECO on it read -168.2 ps of setup on the
+route's extraction, and its functional repair reached -38.1 ps (one endpoint, the enable of the alias result's
+clock gate), short of its 60 ps margin, with +5.0 ps of hold; its shift repair, its route of every net, finish and
+sign-off had not run when this was written, so neither timing after routing nor sign-off of this RTL is known. On placement
 parasitics its alias paths read -2.9 ps (S5), +43.0 ps (S4) and -4.4 ps (S3), against -4.2, +109.7 and +78.3 ps
 before the mends (r30). Everything below that names r29 or an earlier run is of the RTL before 2c5b9bd.
 
@@ -150,7 +151,9 @@ Open:
 - Layout and sign-off of the RTL of 3d2516a (r30): the global route overflowed (197, mostly M5 vertical, against 0
   at 53.3% use for 2c5b9bd). With clock nets on M3 to M7 and up to 100 extra iterations of the router (r31) it has 0
   overflow at 53.1% use (-34.9 ps setup, -17.2 ps hold on its estimates). Its route stage ended at 623 violations
-  after iteration 14 (r32); the ECO, finish and sign-off of that database have not finished. The layout figures in the table are r29's, of the RTL before it, and the figures of signoff/pending are r29's too.
+  after iteration 14 (r32); the ECO's functional repair reached -38.1 ps of setup before its route (r29: +60.2 ps),
+  and the rest of the ECO, finish and sign-off of that database have not run. The ECO's global routes each take
+  about 49 minutes of single-threaded negotiation (46 extra iterations), three to an ECO. The layout figures in the table are r29's, of the RTL before it, and the figures of signoff/pending are r29's too.
 - Starting utilization: the RTL changes after freeze fill the frozen outline to 53.2% at the floorplan, over the
   50% at which it was sized; the outline is a locked limit, so the core was not enlarged.
 
