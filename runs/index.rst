@@ -86,7 +86,7 @@ r30  3d2516a  global route, overflow    --       --       --        197        -
 * `r31 <r31_global_route_clock_layers.rst>`_ the global route of 3d2516a: clock nets on M5 beside the lane 4 halo,
   clock nets on M3 to M7, and twin clock gates for the training queue tried and dropped
 * `r32 <r32_route_and_eco.rst>`_ the route stage of 3d2516a run to its limit of 14 iterations (623 violations), and
-  its timing ECO
+  its timing ECO's functional repair (-38.1 ps before its route, short of the 60 ps margin)
 
 ``signoff.csv`` holds the sign-off figures of r29's ``--record`` run on the release build (3905c3a). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of
