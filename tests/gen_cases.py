@@ -1108,6 +1108,7 @@ def counts_run():
     held_register(run, 3, [list(pair) for pair in itertools.combinations(range(RELEASE_PORTS), 2)])
     refused_entry(run)
     corrected_entry(run)
+    redirected_increments(Script(run))
     return run
 
 
@@ -1807,6 +1808,7 @@ def depth_run(depth):
     corrected_entry(run, reads=20)
     emptied_entry(run)
     written_entry(run)
+    redirected_increments(Script(run))
     return run
 
 
@@ -2020,7 +2022,8 @@ class Script:
 
     def train(self, sequence, rounds, value, others=None):
         """Groups issued back to back with every lane equal to value, or to others[static] for the groups named
-        there, all lanes committed in program order; a round ends once its writes have reached the tables."""
+        there (a list gives one value a lane), all lanes committed in program order; a round ends once its writes
+        have reached the tables."""
         others = others or {}
         for _ in range(rounds):
             start = self.t
@@ -2029,10 +2032,19 @@ class Script:
             lanes = [(group, j) for group in issued for j, lane in enumerate(group.static.lanes) if lane is not None]
             for k, (group, j) in enumerate(lanes):
                 result = others.get(group.static, value)
+                if isinstance(result, list):
+                    result = result[j]
                 self.commit(self.t + k // COMMIT_SLOTS, k % COMMIT_SLOTS, group, j, result)
             self.advance(len(lanes) // COMMIT_SLOTS + 12)
+            cycle = self.t
+            ports = 0
             for group in issued:
-                self.retire(self.t, group)
+                count = bin(group.static.valid).count("1")
+                if ports + count > RELEASE_PORTS:
+                    cycle += 1
+                    ports = 0
+                self.retire(cycle, group)
+                ports += count
             self.advance(4)
 
 
@@ -2301,6 +2313,65 @@ def release_and_alias(script):
                   "the register was left free after the clear")
     script.decrement(script.t, register)
     script.advance(12)
+
+
+def redirected_increments(script):
+    """Two lanes of one group refused in one cycle, and the lanes of the next group redirected to their own
+    registers, three to the first and one to the second. Each kept lane counts for the register that it names, so a
+    later alias to the first register is refused, and the second is released only after the decrement of its alias."""
+    producer = single(0x7D0000, 0x41, 40, elig=False)
+    fill = StaticGroup(0x7D0040, 0x42, [Lane(41), Lane(42), Lane(43)] + [None] * (LANES - 3))
+    refused = StaticGroup(0x7D0080, 0x43, [Lane(44), Lane(45)] + [None] * (LANES - 2))
+    redirected = StaticGroup(0x7D00C0, 0x44, [Lane(46 + j) for j in range(4)] + [None] * (LANES - 4))
+    probe = single(0x7D0100, 0x45, 50)
+    sequence = [producer, fill, refused, redirected, probe]
+    script.restart()
+
+    # lane 1 of the redirected group learns distance 3 while the two lanes before it differ, and every other lane
+    # learns distance 1
+    value = 0x7D00_0000_0000_0001
+    script.train(sequence, 1, value, {refused: [value, value + 1], redirected: [value + 2] + [value] * 3})
+    script.train(sequence, 2, value + 3)
+    script.packet(script.t, CONTROL, 0x77)
+    script.advance(2)
+
+    # the fill holds the producer's register at 3, so both lanes of the refused group are refused
+    start = script.t
+    p_group, f_group, a_group, b_group = [script.group(start + k, static) for k, static in enumerate(sequence[:4])]
+    q_group = script.group(start + 5, probe)
+    target = p_group.pregs[0]
+    first, second = a_group.pregs[:2]
+    script.result(b_group)
+    script.expect(f_group.alias == 0b111 and f_group.finals[:3] == [target] * 3,
+                  "the fill was not kept on the producer's register")
+    script.expect(a_group.alias == 0 and [a_group.record(j)[2] for j in range(2)] == [1, 1],
+                  "the lanes of the refused group were not predicted and refused")
+    script.expect(b_group.alias == 0b1111 and b_group.finals[:4] == [second, first, first, first],
+                  f"the redirected lanes are aliased {b_group.alias:b} to {b_group.finals[:4]}, not to "
+                  f"{[second, first, first, first]}")
+    counts = (script.model.count(first), script.model.count(second))
+    script.expect(counts == (3, 1), f"the counts of registers {first} and {second} rose to {counts}, not to 3 and 1, "
+                  "so the kept lanes were not counted by the registers that they name")
+
+    # a count of 3 refuses the probe, and one alias holds the release of the second register until its decrement
+    script.result(q_group)
+    script.expect(q_group.record(0)[2] == 1 and not q_group.aliased(0),
+                  f"a fourth alias to register {first} was kept")
+    request = script.t
+    script.request(request, second)
+    script.decrement(request + 8, second)
+    script.until(request + 16)
+    shown = script.releases(second, request)
+    script.expect(shown == [request + 11], f"register {second} was released in cycles {shown}, not in cycle "
+                  f"{request + 11} after the decrement of its alias")
+
+    script.decrement(script.t, *[target] * 3, *[first] * 3)
+    script.request(script.t, target, first, q_group.pregs[0])
+    script.advance(12)
+    for register in (target, first, q_group.pregs[0]):
+        script.expect(script.releases(register, request), f"register {register} was not released at the end")
+    print(f"{script.run.name}: redirected_increments from cycle {start}: registers {first} and {second} counted 3 "
+          "and 1")
 
 
 def validation_same_tag(script):
