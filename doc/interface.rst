@@ -270,19 +270,27 @@ Count check (S5)
 A lane aliased in S4 to register T keeps its alias when both hold:
 
 * T is live: T is the ``ren_preg`` of a valid lane of G, or T has neither held nor free set;
-* ``count[T]`` + (kept lanes of the result now on ``ali_*`` that name T) + (lanes below j in G aliased in S4 to T)
-  is at most 2.
+* ``count[T]`` + (kept lanes of the result now on ``ali_*`` that name T) + (lanes below j in G aliased to T) is at
+  most 2.
 
 A lane that fails either test is *refused*. It leaves S5 unaliased, with its own ``ren_preg`` as final register, and at
 the end of the next cycle, after that cycle's S4 invalidation, its window entry takes that register.
 
-A lane of the group in S4 whose alias comes, directly or through earlier lanes of its group, from the window entry of
-a lane that is refused in the same cycle is *redirected*. In S5 it is aliased to the refused lane's own register
-instead of T, and its window entry takes that register before the resolution of the group in S4 in that cycle, which
-therefore sees the new register. A redirected lane skips both tests. It keeps its alias when at most two lanes below
-it in G are redirected through the same entry, and is refused otherwise, because that register was allocated to the
-refused lane and no other lane names it. For the other lanes of G, and for the release of T, a redirected lane counts
-as aliased in S4 to T.
+Every lane that is resolved through a refused lane's window entry after the refusal gets the refused lane's own
+register instead of T:
+
+* A lane of the group in S4 in the cycle of the refusal whose alias comes, directly or through earlier lanes of its
+  group, from that entry is *redirected*. In S5 it is aliased to the refused lane's own register, and its window entry
+  takes that register before the resolution of the group in S4 in that cycle, which therefore sees the new register.
+* A lane of the group in S4 in the next cycle that read the entry in S3 while it was being filled is aliased in S4 to
+  the refused lane's own register. Whether the read is valid is decided on the register before the correction.
+* A later read of the entry sees the corrected register.
+
+A redirected lane is checked by the count test alone, with R, the refused lane's own register, in place of T. R is live,
+since rename allocated it to the refused lane, but its count need not be 0, because rename can allocate a squashed
+destination again while decrements of its squashed aliases are still to come. In both tests a redirected lane counts
+as aliased to R, for the lanes above it in G and for the increments of the result. For the release of T it still
+counts as aliased in S4 to T.
 
 At the end of S5 the free bit of the final register of each valid, unaliased lane is cleared.
 

@@ -139,11 +139,19 @@ register-to-register cycle.
 
 The count check decides late in S5, and the window fill and the bypass into S4 cannot wait for it. Both therefore take
 a lane's S4 target, and a lane that S5 refuses is mended one cycle later from the result registers: its window entry
-is rewritten with its own register, a read of that entry in S3 in the same cycle takes the new value, and a lane of
-the next group that was aliased through the entry is redirected in S5 to the same register. A refused lane's own
-register holds the value that its target was predicted to hold, so aliasing goes on through it. An entry that kept a
-refused target would pass that target on to every later instance of a loop, each refused in turn, and the register
-would stay named in S4 and unreleased while the loop ran.
+is rewritten with its own register, a read of that entry in S3 in the same cycle takes the new value, a lane
+resolved in S4 from the entry's fill bypass takes the new value there, and a lane of the next group that was aliased
+through the entry is redirected in S5 to the same register. A refused lane's own register holds the value that its
+target was predicted to hold, so aliasing goes on through it. An entry that kept a refused target would pass that
+target on to every later instance of a loop, each refused in turn, and the register would stay named in S4 and
+unreleased while the loop ran.
+
+A redirected lane is checked against the count of its new register like any other alias, because that register can
+be a squashed destination that rename allocated again while decrements of its squashed aliases are still queued. S5
+reads the counts of the result's six registers for this, beside the six reads of the lanes' S4 targets. Lane pairs are
+compared on the registers that they carry after redirection, both for the count check and for merging the increments
+of one register in the result, and every candidate pair is compared from registers so that the redirection only
+selects between the comparisons.
 
 Each lane's S2 result (the 7-bit predicted distance and 18 bits of its record) crosses
 the memory block eastwards on M6 to ``rep_alias``.

@@ -515,6 +515,9 @@ class RepModel:
         vias = []
         ahead = 0
 
+        # entries of lanes refused in the cycle before, which take their own register at the end of this cycle
+        corrected = dict(self.out["corrections"]) if self.out is not None else {}
+
         # lanes of the group in s5 that can still be refused, by sequence number
         pending = {}
         if self.s5 is not None:
@@ -535,7 +538,7 @@ class RepModel:
                 else:
                     seq = (self.next_seq - number) & SEQUENCE_MASK
                     if self.window_valid[seq] and self.window_preg[seq] not in own:
-                        target = self.window_preg[seq]
+                        target = corrected.get(seq, self.window_preg[seq])
                         via = pending.get(seq)
             targets.append(target)
             vias.append(via)
@@ -569,16 +572,14 @@ class RepModel:
         free_clears = []
         refused = {}
         corrections = []
+        # a redirected lane names the refused lane's own register from here on
+        targets = [redirect.get(j, target) for j, target in enumerate(group["targets"])]
         for j in range(LANES):
-            target = group["targets"][j]
+            target = targets[j]
             final = pregs[j]
-            if j in redirect:
-                shared = sum(1 for i in range(j) if i in redirect and group["via"][i] == group["via"][j])
-                keep = shared <= MAXIMUM_LOAD
-                target = redirect[j]
-            elif target is not None:
-                live = target in own or not (self.held[target] or self.free[target])
-                load = self.counts[target] + in_flight.count(target) + group["targets"][:j].count(target)
+            if target is not None:
+                live = j in redirect or target in own or not (self.held[target] or self.free[target])
+                load = self.counts[target] + in_flight.count(target) + targets[:j].count(target)
                 keep = live and load <= MAXIMUM_LOAD
             if target is not None:
                 if keep:

@@ -65,6 +65,7 @@ module rep_alias
   logic [5:0] s4_in_group;
   logic [5:0] s4_window;
   logic [5:0] s4_root [6];
+  logic [5:0] s4_filling [6];
   logic [107:0] s4_record;
   logic s4_clock;
 
@@ -103,6 +104,9 @@ module rep_alias
   logic [47:0] correct_preg;
   logic [14:0] s5_same;
   logic [11:0] lookup_count;
+  logic [11:0] result_count;
+  logic [5:0] target_named [6];
+  logic [5:0] result_named [6];
   logic [5:0] lookup_held;
   logic [5:0] lookup_free;
   logic [5:0] s5_keep;
@@ -256,6 +260,7 @@ module rep_alias
     s4_in_group <= s3_in_group;
     s4_window <= s3_window;
     s4_root <= s3_root;
+    s4_filling <= s3_filling;
     s4_record <= s2_record;
   end
 
@@ -290,6 +295,8 @@ module rep_alias
       logic read_killed;
       logic [7:0] written_preg;
       logic bypass;
+      logic corrected;
+      logic [7:0] corrected_preg;
 
       read = s4_read_preg[8*lane +: 8];
       read_own = 1'b0;
@@ -301,9 +308,17 @@ module rep_alias
         written_preg = written_preg | ({8{s4_written[lane][other]}} & s5_effective[8*other +: 8]);
       end
 
+      // an entry read from the fill bypass in s3 whose lane was refused since takes the refused lane's own
+      // register, and is killed by what the invalidation compared, the register before the correction
+      corrected = |(s4_filling[lane] & correct_slots);
+      corrected_preg = 8'd0;
+      for (int slot = 0; slot < 6; slot++) begin
+        corrected_preg = corrected_preg | ({8{s4_filling[lane][slot]}} & correct_preg[8*slot +: 8]);
+      end
+
       // a read corrected in s3 is killed by what the invalidation compared then, the register before the correction
       bypass = |s4_written[lane];
-      producer_preg[lane] = bypass ? written_preg : read;
+      producer_preg[lane] = bypass ? written_preg : (corrected ? corrected_preg : read);
       producer_valid[lane] = bypass ? ~(|(s4_written[lane] & written_own)) : (s4_read_valid[lane] & ~read_own &
         ~(s4_read_corrected[lane] ? s4_read_corrected_killed[lane] : read_killed));
     end
@@ -422,6 +437,7 @@ module rep_alias
     .result_lane_valid (result_lane_valid),
     .result_preg       (ali_preg),
     .result_same       (result_same),
+    .result_count      (result_count),
     .lookup_valid      ({6{s5_valid}} & s5_aliased),
     .lookup_preg       (s5_target),
     .lookup_count      (lookup_count),
@@ -435,11 +451,28 @@ module rep_alias
     .fl_preg           (fl_preg)
   );
 
-  // lane pairs with one target, in the order (1,0), (2,0), (2,1), (3,0) and so on
+  // registers of the result against each lane's target and against each other
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      for (int result = 0; result < 6; result++) begin
+        target_named[lane][result] = ali_valid & (ali_preg[8*result +: 8] == s5_target[8*lane +: 8]);
+        result_named[lane][result] = ali_preg[8*result +: 8] == ali_preg[8*lane +: 8];
+      end
+    end
+  end
+
+  // lane pairs with one register after redirection, in the order (1,0), (2,0), (2,1), (3,0) and so on
+  // every candidate is compared from registers, so that the redirection only selects. two lanes redirected through
+  // different entries name different registers, because rename allocated those to two lanes of one group.
   always_comb begin
     for (int lane = 1; lane < 6; lane++) begin
       for (int lower = 0; lower < lane; lower++) begin
-        s5_same[lane*(lane-1)/2 + lower] = s5_target[8*lane +: 8] == s5_target[8*lower +: 8];
+        case ({redirected[lane], redirected[lower]})
+          2'b00: s5_same[lane*(lane-1)/2 + lower] = s5_target[8*lane +: 8] == s5_target[8*lower +: 8];
+          2'b01: s5_same[lane*(lane-1)/2 + lower] = |(s5_via[lower] & target_named[lane]);
+          2'b10: s5_same[lane*(lane-1)/2 + lower] = |(s5_via[lane] & target_named[lower]);
+          default: s5_same[lane*(lane-1)/2 + lower] = |(s5_via[lane] & s5_via[lower]);
+        endcase
       end
     end
   end
@@ -455,8 +488,7 @@ module rep_alias
       logic fits;
       logic clearing;
       logic blocked;
-      logic [2:0] shared;
-      logic fits_redirected;
+      logic [1:0] redirected_count;
 
       named = 12'd0;
       clearing = 1'b0;
@@ -464,10 +496,10 @@ module rep_alias
         named[lower] = s5_aliased[lower] & s5_same[lane*(lane-1)/2 + lower];
       end
       for (int result = 0; result < 6; result++) begin
-        logic same;
-        same = ali_valid & (ali_preg[8*result +: 8] == s5_target[8*lane +: 8]);
-        named[6 + result] = same & ali_lane_alias[result];
-        clearing = clearing | (same & result_lane_valid[result] & ~ali_lane_alias[result]);
+        logic redirected_same;
+        redirected_same = |(s5_via[lane] & result_named[result]);
+        named[6 + result] = ali_lane_alias[result] & (redirected[lane] ? redirected_same : target_named[lane][result]);
+        clearing = clearing | (target_named[lane][result] & result_lane_valid[result] & ~ali_lane_alias[result]);
       end
 
       for (int i = 0; i < 6; i++) begin
@@ -478,20 +510,18 @@ module rep_alias
       end
       at_least = combine(combine(quad[0], quad[1]), quad[2]);
 
-      count = lookup_count[2*lane +: 2];
+      // a redirected lane is checked against the count of its new register, which a squash can leave above 0
+      redirected_count = 2'd0;
+      for (int result = 0; result < 6; result++) begin
+        redirected_count = redirected_count | ({2{s5_via[lane][result]}} & result_count[2*result +: 2]);
+      end
+      count = redirected[lane] ? redirected_count : lookup_count[2*lane +: 2];
       fits = ((count == 2'd0) & ~at_least[2]) | ((count == 2'd1) & ~at_least[1]) | ((count == 2'd2) & ~at_least[0]);
       // an unaliased lane of the result clears its free bit at the end of this cycle, so it already counts as clear
       blocked = lookup_held[lane] | (lookup_free[lane] & ~clearing);
 
-      // a redirected lane names a register of the result group's refused lane, which only lanes redirected through
-      // the same entry can name
-      shared = 3'd0;
-      for (int lower = 0; lower < lane; lower++) begin
-        shared = shared + 3'(redirected[lower] & (|(s5_via[lower] & s5_via[lane])));
-      end
-      fits_redirected = shared <= 3'd2;
-
-      s5_keep[lane] = s5_aliased[lane] & (redirected[lane] ? fits_redirected : (s5_own[lane] | ~blocked) & fits);
+      // the register of a redirected lane is live, since rename allocated it to the refused lane
+      s5_keep[lane] = s5_aliased[lane] & (redirected[lane] | s5_own[lane] | ~blocked) & fits;
       s5_final[8*lane +: 8] = s5_keep[lane] ? s5_effective[8*lane +: 8] : s5_ren_preg[8*lane +: 8];
     end
   end

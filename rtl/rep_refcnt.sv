@@ -8,6 +8,7 @@ module rep_refcnt (
   input  logic [5:0]  result_lane_valid,
   input  logic [47:0] result_preg,
   input  logic [14:0] result_same,
+  output logic [11:0] result_count,
   input  logic [5:0]  lookup_valid,
   input  logic [47:0] lookup_preg,
   output logic [11:0] lookup_count,
@@ -37,6 +38,7 @@ module rep_refcnt (
   logic [5:0]  clear_valid;
   logic [1:0]  increment_amount [6];
   logic [15:0] increment_upper [6][2];
+  logic [15:0] result_upper [6];
   logic [15:0] result_lower [6];
   logic [15:0] clear_upper [6];
   logic [15:0] lookup_upper [6];
@@ -51,6 +53,7 @@ module rep_refcnt (
   logic [255:0] held_all;
   logic [255:0] free_all;
   logic [255:0] lookup_hit [6];
+  logic [255:0] result_hit [6];
 
   // merged decrements
   // the first port that names a register carries the number of ports naming it, saturated at 3, and the others
@@ -150,6 +153,7 @@ module rep_refcnt (
         increment_upper[lane][bit_index] = {16{increment_amount[lane][bit_index]}} & decode(result_preg[8*lane+4 +: 4]);
       end
       clear_upper[lane] = {16{clear_valid[lane]}} & decode(result_preg[8*lane+4 +: 4]);
+      result_upper[lane] = decode(result_preg[8*lane+4 +: 4]);
       result_lower[lane] = decode(result_preg[8*lane +: 4]);
       lookup_upper[lane] = {16{lookup_valid[lane]}} & decode(lookup_preg[8*lane+4 +: 4]);
       lookup_lower[lane] = decode(lookup_preg[8*lane +: 4]);
@@ -214,6 +218,7 @@ module rep_refcnt (
         assign clear_hit[lane] = clear_upper[lane][UPPER] & result_lower[lane][LOWER];
         assign lookup_hit[lane][PREG] = lookup_upper[lane][UPPER] & lookup_lower[lane][LOWER];
         assign lookup_any[lane] = lookup_hit[lane][PREG];
+        assign result_hit[lane][PREG] = result_upper[lane][UPPER] & result_lower[lane][LOWER];
       end
 
       for (genvar port = 0; port < 8; port++) begin : g_port
@@ -324,6 +329,14 @@ module rep_refcnt (
       lookup_count[2*lane+1] = |(lookup_hit[lane] & count_high);
       lookup_held[lane] = |(lookup_hit[lane] & held_all);
       lookup_free[lane] = |(lookup_hit[lane] & free_all);
+    end
+  end
+
+  // counts of the result's registers, for lanes redirected to a refused lane's own register
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      result_count[2*lane] = |(result_hit[lane] & count_low);
+      result_count[2*lane+1] = |(result_hit[lane] & count_high);
     end
   end
 
