@@ -472,10 +472,12 @@ class RepModel:
             shift = 32 * (index & 1)
             word = self.tables[memory][index >> 1]
 
-            # a full write of the entry itself is read through, any other write to the word is a collision
+            # a full write of the entry itself is read through, any other write to the word is a collision, which
+            # reports useful 1 so that training passes the table over for allocation
             writes = written.get((memory, index >> 1), [])
             if writes:
                 if len(writes) > 1 or writes[0][1] != 0xFFFFFFFF << shift:
+                    useful[table - 1] = 1
                     continue
                 word = writes[0][0]
             entry = word >> shift & 0xFFFFFFFF

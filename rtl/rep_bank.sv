@@ -70,6 +70,7 @@ module rep_bank
     logic        intact;
     logic        stored_hit;
     logic        forwarded;
+    logic        collided;
 
     // write port, the sweep ahead of training
     assign select[0] = write_bus[k][0].valid & (write_bus[k][0].lane == 3'(LANE));
@@ -124,7 +125,11 @@ module rep_bank
     assign intact = sound & (parity_of(stored) == stored.parity);
     assign stored_hit = intact & (stored.tag == s1_tag[k]) & (stored.distance != '0);
     assign hit[k] = stored_hit | (forwarded & s1_forward_hit[k]);
-    assign useful[k] = forwarded ? s1_forward_useful[k] : intact ? stored.useful : 2'b0;
+
+    // a collided lookup reports useful 1, which keeps training from allocating into a word that writes of its other
+    // entry keep busy. a lookup that fails parity still reports 0, because that entry can be replaced.
+    assign collided = s1_issue[k] & s1_collision[k];
+    assign useful[k] = forwarded ? s1_forward_useful[k] : intact ? stored.useful : {1'b0, collided};
     assign entry[k] = '{parity: 1'b0, useful: useful[k],
                         confidence: s1_forward[k] ? s1_forward_confidence[k] : stored.confidence,
                         distance: s1_forward[k] ? s1_forward_distance[k] : stored.distance, tag: s1_tag[k]};

@@ -2071,8 +2071,8 @@ def same_entry_commits(script):
 
 def write_and_lookup(script):
     """A training write and a lookup of the same word in one cycle: a lookup of the entry that a full write stores
-    reads the entry being written, a lookup of the other entry of the word misses, and so does a lookup that meets a
-    useful-bit write. Each write takes place, and the next lookup sees it."""
+    reads the entry being written, a lookup of the other entry of the word misses with useful bits 1, and so does a
+    lookup that meets a useful-bit write. Each write takes place, and the next lookup sees it."""
     near = single(0x720000, 0x5A5A, 14)
     other = single(0x720001, 0x5A5A, 15)
     aged = single(near.pc, near.hist, 16)
@@ -2110,10 +2110,11 @@ def write_and_lookup(script):
     # a full write of the other entry of the word
     x, probes, written = meet(near, other)
     for probe in probes:
-        provider = probe.record(0)[1]
+        _, provider, _, _, bits = probe.record(0)
         collided = probe.decoded + 1 == written
-        script.expect((provider == 0) == collided, f"the lookup issued in cycle {probe.decoded + 1} "
-                      f"{'hit' if provider else 'missed'} against the write in cycle {written}")
+        wanted = provider == 0 and bits[0] == 1 if collided else provider != 0
+        script.expect(wanted, f"the lookup issued in cycle {probe.decoded + 1} {'hit' if provider else 'missed'} "
+                      f"against the write in cycle {written} with useful bits {bits}")
     script.advance(4)
 
     # useful bits in all three tables, each trained alone; a destination of the same index that hits nowhere then
@@ -2134,7 +2135,7 @@ def write_and_lookup(script):
     for probe in probes:
         _, provider, _, _, bits = probe.record(0)
         collided = probe.decoded + 1 == written
-        script.expect((provider, bits) == (0, (0, 0, 0)) if collided else provider == 3,
+        script.expect((provider, bits) == (0, (1, 1, 1)) if collided else provider == 3,
                       f"the lookup issued in cycle {probe.decoded + 1} against the useful-bit write in cycle "
                       f"{written} has provider {provider} and useful bits {bits}")
     script.advance(4)

@@ -642,7 +642,7 @@ def test_write_of_the_other_entry_collides():
     during = bench.group(cycle + 3, other, [0] * 6, valid=0b1, elig=0b1)
     after = bench.group(cycle + 4, other, [0] * 6, valid=0b1, elig=0b1)
     assert result(bench.out(before))[2][0][1:] == (1, 1, 6, (3, 0, 0))
-    assert result(bench.out(during))[2][0][1:] == (0, 0, 0, (0, 0, 0))
+    assert result(bench.out(during))[2][0][1:] == (0, 0, 0, (1, 0, 0))
     assert result(bench.out(after))[2][0][1:] == (1, 1, 6, (3, 0, 0))
 
 
@@ -662,7 +662,7 @@ def test_useful_write_collides_with_lookup():
     during = bench.group(cycle + 3, pc, [0] * 6, valid=0b1, elig=0b1)
     after = bench.group(cycle + 4, pc, [0] * 6, valid=0b1, elig=0b1)
     assert result(bench.out(before))[2][0][1:] == (2, 4, 5, (0, 2, 0))
-    assert result(bench.out(during))[2][0][1:] == (1, 3, 2, (0, 0, 0))
+    assert result(bench.out(during))[2][0][1:] == (1, 3, 2, (0, 1, 1))
     assert result(bench.out(after))[2][0][1:] == (2, 4, 5, (0, 1, 0))
 
 
