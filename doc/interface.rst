@@ -108,9 +108,9 @@ bits     field           meaning
 11:10    ``provider``    table that provided the lookup (1, 2 or 3), 0 when no table hit
 18:12    ``distance``    distance of the provider's entry, 0 without a provider
 21:19    ``confidence``  confidence of the provider's entry, 0 without a provider
-23:22    ``useful1``     useful bits of the entry indexed in table 1
-25:24    ``useful2``     useful bits of the entry indexed in table 2
-27:26    ``useful3``     useful bits of the entry indexed in table 3
+23:22    ``useful1``     ``useful_1`` of the lookup (see Tables)
+25:24    ``useful2``     ``useful_2`` of the lookup
+27:26    ``useful3``     ``useful_3`` of the lookup
 =======  ==============  ==========================================================================
 
 The core returns the record unchanged in ``cm_meta`` when the instruction commits.
@@ -220,7 +220,8 @@ enable is 1, bit t of the table mask is 1 and no clear sweep is active. A lookup
 and half, not a useful-bit write) reads the entry being written. Any other training or sweep write to the same memory
 and word in the same cycle is a collision. For each table:
 
-* ``useful_t`` is the entry's useful bits when the lookup is sound and the parity holds, otherwise 0.
+* ``useful_t`` is the entry's useful bits when the lookup is sound and the parity holds, 1 when the lookup collides,
+  and 0 otherwise. A collided table is therefore not taken for allocation (see Training).
 * The table *hits* when the lookup is sound, the parity holds, the tag equals ``tag_t`` and the distance is not 0.
 
 The provider is the hitting table with the longest history. ``provider``, ``distance`` and ``confidence`` of the
@@ -476,8 +477,9 @@ does not take place as described.
      - ``counts``
    * - training write and lookup of one memory word
      - A lookup of the entry that a full training write stores reads the entry being written. A lookup of the other
-       entry of the word, or one that meets a useful-bit write, misses in that table. The write takes place, and a
-       lookup issued in the next cycle sees it.
+       entry of the word, or one that meets a useful-bit write, misses in that table with ``useful_t`` = 1. When its
+       record allocates, that table is passed over, and when no longer table is free, aging writes 0 to the useful
+       bits of the entry. The write takes place, and a lookup issued in the next cycle sees it.
      - ``conflicts`` (``write_and_lookup``), ``tables``, ``depth32``, ``depth96``
    * - count check refusal and the resolution in S4 of a lane aliased through the refused lane's entry
      - The lane in S4 is redirected in S5 to the refused lane's own register, and the refused lane's entry takes that

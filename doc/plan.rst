@@ -235,8 +235,14 @@ through a register of its own, because an entry trained in every cycle would oth
 allocated again on every commit. A lookup that meets any other training or sweep write to the same word in the same
 cycle is a collision, and the bank treats it as a miss in that table. The testbench model of the memory returns the
 word being written in that case, so a bank that omitted the collision check would report a hit that the reference
-model does not. A parity error is also a
-miss. Parity covers bits 28:0 and not the useful bits, so a useful-bit write leaves the parity correct.
+model does not.
+
+A collided lookup reports useful bits 1 for its table, and training does not allocate into a table with nonzero
+useful bits. Two keys that share a word and are trained in turn would otherwise keep allocating into that word, where
+each write of one key meets the next lookup of the other, and the loop would seldom be predicted. The record allocates
+in a longer table instead, or ages the collided entry to useful bits 0 when every longer table is taken. A parity
+error is also a miss, and reports useful bits 0 because the entry is lost and can be replaced. Parity covers bits 28:0
+and not the useful bits, so a useful-bit write leaves the parity correct.
 
 The kit's Liberty for the memory is typical-only (0.7 V, 25 C). Setup at SS applies a 10% derate to it, and the figures
 that depend on it are estimates. The memory inputs have a 50 ps hold requirement, so hold buffers are expected on many
