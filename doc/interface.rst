@@ -108,9 +108,9 @@ bits     field           meaning
 11:10    ``provider``    table that provided the lookup (1, 2 or 3), 0 when no table hit
 18:12    ``distance``    distance of the provider's entry, 0 without a provider
 21:19    ``confidence``  confidence of the provider's entry, 0 without a provider
-23:22    ``useful1``     useful bits of the entry indexed in table 1
-25:24    ``useful2``     useful bits of the entry indexed in table 2
-27:26    ``useful3``     useful bits of the entry indexed in table 3
+23:22    ``useful1``     ``useful_1`` of the lookup (see Tables)
+25:24    ``useful2``     ``useful_2`` of the lookup
+27:26    ``useful3``     ``useful_3`` of the lookup
 =======  ==============  ==========================================================================
 
 The core returns the record unchanged in ``cm_meta`` when the instruction commits.
@@ -220,7 +220,8 @@ enable is 1, bit t of the table mask is 1 and no clear sweep is active. A lookup
 and half, not a useful-bit write) reads the entry being written. Any other training or sweep write to the same memory
 and word in the same cycle is a collision. For each table:
 
-* ``useful_t`` is the entry's useful bits when the lookup is sound and the parity holds, otherwise 0.
+* ``useful_t`` is the entry's useful bits when the lookup is sound and the parity holds, 1 when the lookup collides,
+  and 0 otherwise. A collided table is therefore not taken for allocation (see Training).
 * The table *hits* when the lookup is sound, the parity holds, the tag equals ``tag_t`` and the distance is not 0.
 
 The provider is the hitting table with the longest history. ``provider``, ``distance`` and ``confidence`` of the
@@ -270,19 +271,27 @@ Count check (S5)
 A lane aliased in S4 to register T keeps its alias when both hold:
 
 * T is live: T is the ``ren_preg`` of a valid lane of G, or T has neither held nor free set;
-* ``count[T]`` + (kept lanes of the result now on ``ali_*`` that name T) + (lanes below j in G aliased in S4 to T)
-  is at most 2.
+* ``count[T]`` + (kept lanes of the result now on ``ali_*`` that name T) + (lanes below j in G aliased to T) is at
+  most 2.
 
 A lane that fails either test is *refused*. It leaves S5 unaliased, with its own ``ren_preg`` as final register, and at
 the end of the next cycle, after that cycle's S4 invalidation, its window entry takes that register.
 
-A lane of the group in S4 whose alias comes, directly or through earlier lanes of its group, from the window entry of
-a lane that is refused in the same cycle is *redirected*. In S5 it is aliased to the refused lane's own register
-instead of T, and its window entry takes that register before the resolution of the group in S4 in that cycle, which
-therefore sees the new register. A redirected lane skips both tests. It keeps its alias when at most two lanes below
-it in G are redirected through the same entry, and is refused otherwise, because that register was allocated to the
-refused lane and no other lane names it. For the other lanes of G, and for the release of T, a redirected lane counts
-as aliased in S4 to T.
+Every lane that is resolved through a refused lane's window entry after the refusal gets the refused lane's own
+register instead of T:
+
+* A lane of the group in S4 in the cycle of the refusal whose alias comes, directly or through earlier lanes of its
+  group, from that entry is *redirected*. In S5 it is aliased to the refused lane's own register, and its window entry
+  takes that register before the resolution of the group in S4 in that cycle, which therefore sees the new register.
+* A lane of the group in S4 in the next cycle that read the entry in S3 while it was being filled is aliased in S4 to
+  the refused lane's own register. Whether the read is valid is decided on the register before the correction.
+* A later read of the entry sees the corrected register.
+
+A redirected lane is checked by the count test alone, with R, the refused lane's own register, in place of T. R is live,
+since rename allocated it to the refused lane, but its count need not be 0, because rename can allocate a squashed
+destination again while decrements of its squashed aliases are still to come. In both tests a redirected lane counts
+as aliased to R, for the lanes above it in G and for the increments of the result. For the release of T it still
+counts as aliased in S4 to T.
 
 At the end of S5 the free bit of the final register of each valid, unaliased lane is cleared.
 
@@ -476,8 +485,9 @@ does not take place as described.
      - ``counts``
    * - training write and lookup of one memory word
      - A lookup of the entry that a full training write stores reads the entry being written. A lookup of the other
-       entry of the word, or one that meets a useful-bit write, misses in that table. The write takes place, and a
-       lookup issued in the next cycle sees it.
+       entry of the word, or one that meets a useful-bit write, misses in that table with ``useful_t`` = 1. When its
+       record allocates, that table is passed over, and when no longer table is free, aging writes 0 to the useful
+       bits of the entry. The write takes place, and a lookup issued in the next cycle sees it.
      - ``conflicts`` (``write_and_lookup``), ``tables``, ``depth32``, ``depth96``
    * - count check refusal and the resolution in S4 of a lane aliased through the refused lane's entry
      - The lane in S4 is redirected in S5 to the refused lane's own register, and the refused lane's entry takes that

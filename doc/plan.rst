@@ -139,11 +139,19 @@ register-to-register cycle.
 
 The count check decides late in S5, and the window fill and the bypass into S4 cannot wait for it. Both therefore take
 a lane's S4 target, and a lane that S5 refuses is mended one cycle later from the result registers: its window entry
-is rewritten with its own register, a read of that entry in S3 in the same cycle takes the new value, and a lane of
-the next group that was aliased through the entry is redirected in S5 to the same register. A refused lane's own
-register holds the value that its target was predicted to hold, so aliasing goes on through it. An entry that kept a
-refused target would pass that target on to every later instance of a loop, each refused in turn, and the register
-would stay named in S4 and unreleased while the loop ran.
+is rewritten with its own register, a read of that entry in S3 in the same cycle takes the new value, a lane
+resolved in S4 from the entry's fill bypass takes the new value there, and a lane of the next group that was aliased
+through the entry is redirected in S5 to the same register. A refused lane's own register holds the value that its
+target was predicted to hold, so aliasing goes on through it. An entry that kept a refused target would pass that
+target on to every later instance of a loop, each refused in turn, and the register would stay named in S4 and
+unreleased while the loop ran.
+
+A redirected lane is checked against the count of its new register like any other alias, because that register can
+be a squashed destination that rename allocated again while decrements of its squashed aliases are still queued. S5
+reads the counts of the result's six registers for this, beside the six reads of the lanes' S4 targets. Lane pairs are
+compared on the registers that they carry after redirection, both for the count check and for merging the increments
+of one register in the result, and every candidate pair is compared from registers so that the redirection only
+selects between the comparisons.
 
 Each lane's S2 result (the 7-bit predicted distance and 18 bits of its record) crosses
 the memory block eastwards on M6 to ``rep_alias``.
@@ -235,8 +243,14 @@ through a register of its own, because an entry trained in every cycle would oth
 allocated again on every commit. A lookup that meets any other training or sweep write to the same word in the same
 cycle is a collision, and the bank treats it as a miss in that table. The testbench model of the memory returns the
 word being written in that case, so a bank that omitted the collision check would report a hit that the reference
-model does not. A parity error is also a
-miss. Parity covers bits 28:0 and not the useful bits, so a useful-bit write leaves the parity correct.
+model does not.
+
+A collided lookup reports useful bits 1 for its table, and training does not allocate into a table with nonzero
+useful bits. Two keys that share a word and are trained in turn would otherwise keep allocating into that word, where
+each write of one key meets the next lookup of the other, and the loop would seldom be predicted. The record allocates
+in a longer table instead, or ages the collided entry to useful bits 0 when every longer table is taken. A parity
+error is also a miss, and reports useful bits 0 because the entry is lost and can be replaced. Parity covers bits 28:0
+and not the useful bits, so a useful-bit write leaves the parity correct.
 
 The kit's Liberty for the memory is typical-only (0.7 V, 25 C). Setup at SS applies a 10% derate to it, and the figures
 that depend on it are estimates. The memory inputs have a 50 ps hold requirement, so hold buffers are expected on many
