@@ -885,6 +885,7 @@ def recover_run():
     run.traffic(22)
     core.decode_rate = 0.0
     run.traffic(60)
+    reused_destination(Script(run))
     return run
 
 
@@ -1072,6 +1073,7 @@ def tables_run():
     core.load([producer, second, idle, idle, producer, first, idle, idle])
     run.traffic(200)
     written_entry(run)
+    paired_keys(run)
     return run
 
 
@@ -1108,7 +1110,9 @@ def counts_run():
     held_register(run, 3, [list(pair) for pair in itertools.combinations(range(RELEASE_PORTS), 2)])
     refused_entry(run)
     corrected_entry(run)
-    redirected_increments(Script(run))
+    script = Script(run)
+    redirected_increments(script)
+    resolved_after_refusal(script)
     return run
 
 
@@ -1788,6 +1792,57 @@ def written_entry(run, cycles=300):
           f"{len(predicted)} of them predicted")
 
 
+def paired_keys(run, cycles=300, warm=60):
+    """Two groups in turn, one a cycle, each with lane 0 repeating its own value. Their PCs differ in bit 8 alone
+    and their histories in bit 20 alone, so their table 1 entries are the two halves of one word, while tables 2 and
+    3 index other words. A lookup that meets the training write of the other half misses in table 1, and its record
+    must not allocate into table 1 again, so that the loop is predicted after a few iterations on every commit
+    delay."""
+    core = run.core
+    first = StaticGroup(0x7B0000, 0x7B5A, [Lane(20, source=2)] + [None] * (LANES - 1))
+    second = StaticGroup(0x7B0100, 0x7B5A ^ 1 << 20, [Lane(21, source=2)] + [None] * (LANES - 1))
+    indices = [[table_index(static.pc, static.hist, table) for table in (1, 2, 3)] for static in (first, second)]
+    if indices[0][0] ^ indices[1][0] != 1 or any(indices[0][t] >> 1 == indices[1][t] >> 1 for t in (1, 2)):
+        raise RuntimeError(f"{run.name}: the two keys have indices {indices}")
+    word = indices[0][0] >> 1
+    half = {first: indices[0][0] & 1, second: indices[1][0] & 1}
+    model = run.model
+    decoded = []
+    met = {}
+
+    def record(core, t, group):
+        decoded.append(group)
+
+    # cycles of a full write of either half of the shared word, by the half that it writes
+    def watch(outputs):
+        for lane, table, address, _, mask in model.table_writes():
+            if (lane, table, address) == (0, 1, word) and mask in (0xFFFFFFFF, 0xFFFFFFFF << 32):
+                met[run.t] = int(mask != 0xFFFFFFFF)
+
+    for delay in (0, 1, 2):
+        cleared(run, 0)
+        core.load([first, second])
+        back_to_back(core, (delay, delay))
+        decoded.clear()
+        met.clear()
+        start = run.t
+        core.on_decode = record
+        run.watch = watch
+        run.traffic(cycles)
+        run.watch = None
+        core.on_decode = None
+        shown = [group for group in decoded if group.instructions[0].result is not None]
+        collided = [group for group in shown if met.get(group.decoded + 1, half[group.static]) != half[group.static]]
+        predicted = [group for group in shown[warm:] if meta_fields(group.instructions[0].meta)[1]]
+        if not collided or len(predicted) < 0.9 * len(shown[warm:]):
+            raise RuntimeError(f"{run.name}: commit delay {delay}: {len(collided)} lookups met the write of the other "
+                               f"half of their table 1 word, and {len(predicted)} of {len(shown[warm:])} groups after "
+                               f"the first {warm} were predicted, so collided lookups keep allocating into table 1")
+        print(f"{run.name}: paired_keys from cycle {start}, commit delay {delay}: {len(collided)} lookups met the "
+              f"write of the other half, {len(predicted)} of {len(shown[warm:])} groups after the first {warm} "
+              "predicted")
+
+
 def depth_run(depth):
     rng = random.Random(100 + depth)
     program = []
@@ -1808,7 +1863,11 @@ def depth_run(depth):
     corrected_entry(run, reads=20)
     emptied_entry(run)
     written_entry(run)
-    redirected_increments(Script(run))
+    paired_keys(run)
+    script = Script(run)
+    redirected_increments(script)
+    reused_destination(script)
+    resolved_after_refusal(script)
     return run
 
 
@@ -2373,6 +2432,104 @@ def redirected_increments(script):
         script.expect(script.releases(register, request), f"register {register} was not released at the end")
     print(f"{script.run.name}: redirected_increments from cycle {start}: registers {first} and {second} counted 3 "
           "and 1")
+
+
+def reused_destination(script):
+    """A squashed destination, whose two squashed aliases are still counted, is allocated again at once to a lane that
+    the count refuses, and the three lanes of the next group are redirected to it. The count allows one more alias,
+    so one lane is kept and two are refused, and the register is released only after the decrement of its last
+    alias."""
+    producer = single(0x7E0000, 0x51, 51, elig=False)
+    pair = StaticGroup(0x7E0040, 0x52, [Lane(52), Lane(53)] + [None] * (LANES - 2))
+    target = single(0x7E0080, 0x53, 54, elig=False)
+    fill = StaticGroup(0x7E00C0, 0x54, [Lane(55), Lane(56), Lane(57)] + [None] * (LANES - 3))
+    refused = single(0x7E0100, 0x55, 58)
+    redirected = StaticGroup(0x7E0140, 0x56, [Lane(59), Lane(60), Lane(61)] + [None] * (LANES - 3))
+    script.restart()
+    script.train([producer, pair, target, fill, refused, redirected], 2, 0x7E00_0000_0000_0001)
+    script.packet(script.t, CONTROL, 0x77)
+    script.advance(2)
+
+    # two aliases of the producer, then a squash from the producer; their decrements wait behind those of the squash
+    start = script.t
+    x_group = script.group(start, producer)
+    c_group = script.result(script.group(start + 1, pair))
+    reused = x_group.pregs[0]
+    script.expect(c_group.alias == 0b11 and c_group.finals[:2] == [reused] * 2,
+                  "the producer's register was not aliased twice")
+    squash = script.t + 1
+    script.recover(squash, lambda: x_group.seq(0))
+
+    # the squashed destination goes at once to the lane that the fill's count refuses
+    p_group = script.group(squash + 1, target)
+    f_group = script.group(squash + 2, fill)
+    a_group = script.group(squash + 3, refused, pregs=[reused] + [0] * (LANES - 1))
+    b_group = script.result(script.group(squash + 4, redirected))
+    script.expect(f_group.alias == 0b111 and a_group.record(0)[2] == 1 and not a_group.aliased(0),
+                  f"the lane given register {reused} again was not predicted and refused")
+    kept = [j for j in range(3) if b_group.aliased(j)]
+    script.expect(all(b_group.finals[j] == reused for j in kept), "a redirected lane was kept on another register")
+    live = 2 + len(kept)
+    script.expect(live <= 3, f"register {reused} carries {live} aliases, two of them squashed and still counted, "
+                  "because redirected lanes were kept without its count")
+    script.expect(kept == [0] and script.model.count(reused) == 3, f"lanes {kept} were kept on register {reused}, "
+                  f"whose count is {script.model.count(reused)}, not lane 0 alone with a count of 3")
+
+    # the refused lane's mapping ends, then the squash's decrements come, then those of the kept lanes
+    request = script.t
+    script.request(request, reused)
+    script.decrement(request + 6, reused, reused)
+    script.decrement(request + 14, *[reused] * len(kept))
+    script.until(request + 22)
+    shown = script.releases(reused, request)
+    script.expect(shown == [request + 17], f"register {reused} was released in cycles {shown}, not in cycle "
+                  f"{request + 17} after the decrement of its last alias")
+
+    script.decrement(script.t, *[p_group.pregs[0]] * 3)
+    script.request(script.t, p_group.pregs[0], *[b_group.pregs[j] for j in range(3) if j not in kept])
+    script.advance(12)
+    print(f"{script.run.name}: reused_destination from cycle {start}: register {reused} kept lanes {kept} of the "
+          "redirected group")
+
+
+def resolved_after_refusal(script, instances=24):
+    """One lane every other cycle that repeats the value of the one before, with the producer's register held once
+    three aliases name it. An instance refused in S5 is followed by one that reads its entry in S3 while it is
+    filled and is resolved in S4 in the next cycle, and that instance must be aliased to the refused instance's own
+    register. The loop thus goes on aliasing, three instances of every four."""
+    producer = single(0x7F0000, 0x61, 1, elig=False)
+    loop = single(0x7F0040, 0x62, 1)
+    script.restart(threshold=1)
+    script.train([producer] + [loop] * 3, 3, 0x7F00_0000_0000_0001)
+    script.packet(script.t, CONTROL, 0x77)
+    script.advance(2)
+
+    # the producer's mapping ends before the count check of the fourth instance
+    start = script.t
+    p_group = script.group(start, producer)
+    groups = [script.group(start + 2 * k, loop) for k in range(1, instances + 1)]
+    script.request(start + 11, p_group.pregs[0])
+    script.result(groups[-1])
+    script.expect(all(group.record(0)[2] == 1 for group in groups), "an instance was not predicted at distance 1")
+    script.expect([group.aliased(0) for group in groups[:4]] == [True, True, True, False],
+                  "the fourth instance was not the first one refused")
+    for k in range(1, instances):
+        before, group = groups[k - 1], groups[k]
+        if before.aliased(0):
+            continue
+        outcome = f"aliased to register {group.finals[0]}" if group.aliased(0) else "refused"
+        script.expect(group.aliased(0) and group.finals[0] == before.pregs[0],
+                      f"instance {k + 1}, resolved in S4 in the cycle after instance {k} was refused, is {outcome}, "
+                      f"not aliased to register {before.pregs[0]} that the refused instance left in its entry")
+    kept = sum(group.aliased(0) for group in groups)
+    script.expect(kept >= 2 * instances // 3, f"{kept} of {instances} instances were kept")
+
+    registers = [group.finals[0] for group in groups if group.aliased(0)]
+    for k in range(0, len(registers), RELEASE_PORTS):
+        script.decrement(script.t + k // RELEASE_PORTS, *registers[k:k + RELEASE_PORTS])
+    script.request(script.t, *[group.pregs[0] for group in groups if not group.aliased(0)])
+    script.advance(12)
+    print(f"{script.run.name}: resolved_after_refusal from cycle {start}: {kept} of {instances} instances kept")
 
 
 def validation_same_tag(script):
