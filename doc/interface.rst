@@ -290,8 +290,8 @@ register instead of T:
 A redirected lane is checked by the count test alone, with R, the refused lane's own register, in place of T. R is live,
 since rename allocated it to the refused lane, but its count need not be 0, because rename can allocate a squashed
 destination again while decrements of its squashed aliases are still to come. In both tests a redirected lane counts
-as aliased to R, for the lanes above it in G and for the increments of the result. For the release of T it still
-counts as aliased in S4 to T.
+as aliased to R, for the lanes above it in G, for the increments of the result and for the release of R, which is
+not released in that cycle.
 
 At the end of S5 the free bit of the final register of each valid, unaliased lane is cleared.
 

@@ -147,8 +147,9 @@ target on to every later instance of a loop, each refused in turn, and the regis
 unreleased while the loop ran.
 
 A redirected lane is checked against the count of its new register like any other alias, because that register can
-be a squashed destination that rename allocated again while decrements of its squashed aliases are still queued. S5
-reads the counts of the result's six registers for this, beside the six reads of the lanes' S4 targets. Lane pairs are
+be a squashed destination that rename allocated again while decrements of its squashed aliases are still queued. Its
+S5 read of count, held and free takes the decoded number of the result register that it is redirected to in place
+of its S4 target, so the redirection selects after the decoder. Lane pairs are
 compared on the registers that they carry after redirection, both for the count check and for merging the increments
 of one register in the result, and every candidate pair is compared from registers so that the redirection only
 selects between the comparisons.

@@ -358,7 +358,8 @@ class RepModel:
         # release decision
         blocked = set(in_flight)
         if self.s5 is not None:
-            blocked.update(target for target in self.s5["targets"] if target is not None)
+            redirect = self.s5.get("redirect", {})
+            blocked.update(redirect.get(j, target) for j, target in enumerate(self.s5["targets"]) if target is not None)
         released = {}
         for p in [p for p, held in enumerate(self.held) if held]:
             if self.counts[p] == 0 and p not in blocked and p >> 5 not in released:

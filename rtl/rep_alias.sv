@@ -104,7 +104,7 @@ module rep_alias
   logic [47:0] correct_preg;
   logic [14:0] s5_same;
   logic [11:0] lookup_count;
-  logic [11:0] result_count;
+  logic [35:0] lookup_via;
   logic [5:0] target_named [6];
   logic [5:0] result_named [6];
   logic [5:0] lookup_held;
@@ -427,6 +427,13 @@ module rep_alias
   end
 
   // s5: count check
+  // a redirected lane reads the count of its new register, which a squash can leave above 0
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      lookup_via[6*lane +: 6] = s5_via[lane];
+    end
+  end
+
   rep_refcnt u_refcnt (
     .clk               (clk),
     .rst               (rst),
@@ -437,9 +444,10 @@ module rep_alias
     .result_lane_valid (result_lane_valid),
     .result_preg       (ali_preg),
     .result_same       (result_same),
-    .result_count      (result_count),
     .lookup_valid      ({6{s5_valid}} & s5_aliased),
     .lookup_preg       (s5_target),
+    .lookup_redirected (redirected),
+    .lookup_via        (lookup_via),
     .lookup_count      (lookup_count),
     .lookup_held       (lookup_held),
     .lookup_free       (lookup_free),
@@ -488,7 +496,6 @@ module rep_alias
       logic fits;
       logic clearing;
       logic blocked;
-      logic [1:0] redirected_count;
 
       named = 12'd0;
       clearing = 1'b0;
@@ -510,12 +517,7 @@ module rep_alias
       end
       at_least = combine(combine(quad[0], quad[1]), quad[2]);
 
-      // a redirected lane is checked against the count of its new register, which a squash can leave above 0
-      redirected_count = 2'd0;
-      for (int result = 0; result < 6; result++) begin
-        redirected_count = redirected_count | ({2{s5_via[lane][result]}} & result_count[2*result +: 2]);
-      end
-      count = redirected[lane] ? redirected_count : lookup_count[2*lane +: 2];
+      count = lookup_count[2*lane +: 2];
       fits = ((count == 2'd0) & ~at_least[2]) | ((count == 2'd1) & ~at_least[1]) | ((count == 2'd2) & ~at_least[0]);
       // an unaliased lane of the result clears its free bit at the end of this cycle, so it already counts as clear
       blocked = lookup_held[lane] | (lookup_free[lane] & ~clearing);

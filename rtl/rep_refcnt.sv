@@ -8,9 +8,10 @@ module rep_refcnt (
   input  logic [5:0]  result_lane_valid,
   input  logic [47:0] result_preg,
   input  logic [14:0] result_same,
-  output logic [11:0] result_count,
   input  logic [5:0]  lookup_valid,
   input  logic [47:0] lookup_preg,
+  input  logic [5:0]  lookup_redirected,
+  input  logic [35:0] lookup_via,
   output logic [11:0] lookup_count,
   output logic [5:0]  lookup_held,
   output logic [5:0]  lookup_free,
@@ -53,7 +54,6 @@ module rep_refcnt (
   logic [255:0] held_all;
   logic [255:0] free_all;
   logic [255:0] lookup_hit [6];
-  logic [255:0] result_hit [6];
 
   // merged decrements
   // the first port that names a register carries the number of ports naming it, saturated at 3, and the others
@@ -155,8 +155,22 @@ module rep_refcnt (
       clear_upper[lane] = {16{clear_valid[lane]}} & decode(result_preg[8*lane+4 +: 4]);
       result_upper[lane] = decode(result_preg[8*lane+4 +: 4]);
       result_lower[lane] = decode(result_preg[8*lane +: 4]);
-      lookup_upper[lane] = {16{lookup_valid[lane]}} & decode(lookup_preg[8*lane+4 +: 4]);
-      lookup_lower[lane] = decode(lookup_preg[8*lane +: 4]);
+    end
+
+    // a redirected lane reads the count of the result register that it is redirected to. the decoded numbers are
+    // selected, so that the redirection does not lie ahead of the decoder.
+    for (int lane = 0; lane < 6; lane++) begin
+      logic [15:0] via_upper;
+      logic [15:0] via_lower;
+      via_upper = 16'd0;
+      via_lower = 16'd0;
+      for (int result = 0; result < 6; result++) begin
+        via_upper = via_upper | ({16{lookup_via[6*lane + result]}} & result_upper[result]);
+        via_lower = via_lower | ({16{lookup_via[6*lane + result]}} & result_lower[result]);
+      end
+      lookup_upper[lane] = {16{lookup_valid[lane]}} &
+        (lookup_redirected[lane] ? via_upper : decode(lookup_preg[8*lane+4 +: 4]));
+      lookup_lower[lane] = lookup_redirected[lane] ? via_lower : decode(lookup_preg[8*lane +: 4]);
     end
     for (int port = 0; port < 8; port++) begin
       for (int bit_index = 0; bit_index < 2; bit_index++) begin
@@ -218,7 +232,6 @@ module rep_refcnt (
         assign clear_hit[lane] = clear_upper[lane][UPPER] & result_lower[lane][LOWER];
         assign lookup_hit[lane][PREG] = lookup_upper[lane][UPPER] & lookup_lower[lane][LOWER];
         assign lookup_any[lane] = lookup_hit[lane][PREG];
-        assign result_hit[lane][PREG] = result_upper[lane][UPPER] & result_lower[lane][LOWER];
       end
 
       for (genvar port = 0; port < 8; port++) begin : g_port
@@ -329,14 +342,6 @@ module rep_refcnt (
       lookup_count[2*lane+1] = |(lookup_hit[lane] & count_high);
       lookup_held[lane] = |(lookup_hit[lane] & held_all);
       lookup_free[lane] = |(lookup_hit[lane] & free_all);
-    end
-  end
-
-  // counts of the result's registers, for lanes redirected to a refused lane's own register
-  always_comb begin
-    for (int lane = 0; lane < 6; lane++) begin
-      result_count[2*lane] = |(result_hit[lane] & count_low);
-      result_count[2*lane+1] = |(result_hit[lane] & count_high);
     end
   end
 
