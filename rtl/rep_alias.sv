@@ -115,7 +115,9 @@ module rep_alias
   logic result_clock;
   logic [5:0] result_lane_valid;
   logic [14:0] result_same;
-  logic [5:0] result_aliased;
+  logic [5:0] result_kept;
+  logic [5:0] result_refused;
+  logic [5:0] result_cleared;
   logic [5:0] result_slot_lane [6];
 
   // s3: lane ranks and sources
@@ -390,7 +392,7 @@ module rep_alias
   // the result group is the one that was in s5 then, and its refused lanes show their own register on ali_preg
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
-      refused[lane] = ali_valid & result_lane_valid[lane] & result_aliased[lane] & ~ali_lane_alias[lane];
+      refused[lane] = result_refused[lane];
     end
     for (int lane = 0; lane < 6; lane++) begin
       redirected[lane] = |(s5_via[lane] & refused);
@@ -463,7 +465,7 @@ module rep_alias
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
       for (int result = 0; result < 6; result++) begin
-        target_named[lane][result] = ali_valid & (ali_preg[8*result +: 8] == s5_target[8*lane +: 8]);
+        target_named[lane][result] = ali_preg[8*result +: 8] == s5_target[8*lane +: 8];
         result_named[lane][result] = ali_preg[8*result +: 8] == ali_preg[8*lane +: 8];
       end
     end
@@ -505,8 +507,8 @@ module rep_alias
       for (int result = 0; result < 6; result++) begin
         logic redirected_same;
         redirected_same = |(s5_via[lane] & result_named[result]);
-        named[6 + result] = ali_lane_alias[result] & (redirected[lane] ? redirected_same : target_named[lane][result]);
-        clearing = clearing | (target_named[lane][result] & result_lane_valid[result] & ~ali_lane_alias[result]);
+        named[6 + result] = result_kept[result] & (redirected[lane] ? redirected_same : target_named[lane][result]);
+        clearing = clearing | (result_cleared[result] & target_named[lane][result]);
       end
 
       for (int i = 0; i < 6; i++) begin
@@ -531,12 +533,20 @@ module rep_alias
   // result
   assign result_enable = s5_valid & ~ren_recover;
 
+  // the result's kept, refused and cleared lanes are also registered whole, because ali_valid fans out too far to
+  // qualify them at the head of the count check
   always_ff @(posedge clk) begin
     if (rst) begin
       ali_valid <= 1'b0;
+      result_kept <= 6'd0;
+      result_refused <= 6'd0;
+      result_cleared <= 6'd0;
     end
     else begin
       ali_valid <= result_enable;
+      result_kept <= {6{result_enable}} & s5_keep;
+      result_refused <= {6{result_enable}} & s5_aliased & ~s5_keep;
+      result_cleared <= {6{result_enable}} & s5_lane_valid & ~s5_keep;
     end
   end
 
@@ -561,7 +571,6 @@ module rep_alias
     ali_meta <= s5_meta;
     result_lane_valid <= s5_lane_valid;
     result_same <= s5_same;
-    result_aliased <= s5_aliased;
     result_slot_lane <= s5_slot_lane;
   end
 
