@@ -38,6 +38,9 @@ r28  5fc70ad  ECO repair, stopped      +13.0    0        +5.0      0          --
 r29  3905c3a  ECO, GDS, sign-off       -31.5    -341     -4.6      0          25       11,466
 r30  2c5b9bd  global route (RTL mends) -139.6   -3,815   -31.5     0          --       --
 r30  3d2516a  global route, overflow    --       --       --        197        --       --
+r31  3d2516a  global route, clock M3     -34.9    -131     -17.2     0          --       --
+r32  3d2516a  ECO, GDS, sign-off       -77.6    -4,580   -1.9      0          909      12,226
+r33  3641212  global route, own rates  -208.4   -2,992   -4.9      0          --       --
 ===  =======  =======================  =======  =======  ========  =========  =======  =======
 
 * `r01 <r01_first_synthesis.rst>`_ first synthesis and the choice of window depth

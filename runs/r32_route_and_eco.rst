@@ -152,3 +152,41 @@ finish, views and sign-off were still to come when this record was written (19:5
 (not in the tree) runs the ECO's extract and report steps after the route, joins the step logs into
 ``7_2_eco.log``, deletes the intermediate databases as the stage's "all" mode does, and starts
 ``make signoff THREADS=14 DROUTE_END_ITER=14``.
+
+The end of the ECO and sign-off
+-------------------------------
+
+The ECO's route ended at 20:24 UTC after iteration 14, its counts after iterations 13 and 14 being 1,031 and 909.
+Its extraction and report steps followed (``eco.rpt``)::
+
+   router violations 909
+   func after: setup -77.6 ps, hold -1.9 ps, setup tns -4401.1 ps, hold buffers 4135
+   shift after: hold -11.2 ps
+
+``make signoff THREADS=14 DROUTE_END_ITER=14`` in the release build folder then ran finish, views and sign-off, and
+ended at 21:13 UTC with ``SIGNOFF FAIL rep: 24 passed; failed routing, drc, electrical, record; open lvs, slack``.
+The items that failed, from its summary:
+
+=====================  ==========================================================================================
+item                   r32
+=====================  ==========================================================================================
+setup, func, SS        -77.6 ps, 138 of 20,193 endpoints, 4.58 ns in all, ``u_alias.s5_valid`` to
+                       ``u_alias.ali_preg[26]``
+hold, func and shift,  -1.9 ps, 8 endpoints, training drain (``u_train.g_drain[0].stage_entry[40]``) to the lane 0
+FF                     table 1 memory's ``wdata_in[8]``
+slew                   113 pins at SS, up to 1.014 ns (``u_reset.spread[1]``), 52 at TT and 42 at FF
+routing                5 of 42 rule items passed, among the failures end-of-line keep-out on M2 (207) and M3 (43)
+                       and cut shorts on V2 (3) and V6 (1)
+drc                    3 of 11 items passed
+lvs                    112 shorts
+record                 the figures moved from the recorded r29 ones (cell area 12,226 against 11,466 um2, power
+                       58.7 mW, 74,697 cells after synthesis, 41,032 timed endpoints, 1.033e6 um of wire)
+=====================  ==========================================================================================
+
+The pending rows for capacitance failed as "nothing fails under the pending row", since no pin was over the
+capacitance limit. IR drop, power, faults, mutants and the bench passed, and ``make checks`` passed 7 of 7.
+
+The route ended with 36 times r29's violations, and setup missed by 2.5 times as much, so this layout was not taken
+further. The build folder was on a machine that was then replaced, so neither the reports nor the layout picture of
+this run could be committed; the figures above are those read from its reports at the time. The RTL has changed
+since (the alias and table mends after 3d2516a), and the next layout is a new run of that RTL.

@@ -106,5 +106,7 @@ rates, and then by the extraction of its route. Against r32 (the kit's rates), b
    setup on the global route, before sizing  -88.55 ps                  -172.90 ps
 
 The figures of each column are on its own rates, so they compare the work that each flow did, not the designs.
-The global route stage's sizing was running when this record was written (19:50 UTC); the route stage and the
-ECO of this flow have not run.
+The global route stage's sizing ended at -208.41 ps of setup (tns -2,991.5 ps) and -4.94 ps of hold on the block's
+rates, worse than its -172.90 ps before sizing and than the -114.70 ps that r32's global-route database reads on the
+same rates. Why the sizing and the incremental route after it lost 35 ps was not looked into, and the route stage
+and the ECO of this flow did not run on 3d2516a. The probe's build folder was lost with its machine.

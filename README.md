@@ -19,36 +19,36 @@ plan with its fixes is in [REP design review](doc/design_review.rst). Chip integ
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made.
+The block is **not signed off**, and release 1.0 has not been made. The RTL at 8457d81 has not been laid out to the
+end yet: its layout (r34, the flow of that commit, with the block's own layer rates of r33) was started from an empty
+build folder and had not reached its route when this was written.
 
-The RTL changed at 2c5b9bd, after the last layout: a lane refused in S5 no longer leaves its S4 target in the
-producer window (its entry is corrected one cycle later and the next group's lanes aliased through it are
-redirected), a lookup that meets the training write of its own entry reads that entry, and a failing prediction at
-confidence 0 with no nearest match empties its entry ([runs/r30_alias_mends.rst](runs/r30_alias_mends.rst)). The
-bench, coverage and mutants pass on it, and each new directed case fails on the RTL before it. Its first global
-route (0 overflow, -139.6 ps after sizing) showed the kill of a window read in S3 as the worst path, which 3d2516a
-moved back to S4. The layout of 3d2516a (`make signoff THREADS=10 DROUTE_END_ITER=14`) met setup and hold after the
-tree's repair but stopped at its global route, with 197 overflows (191 on M5) at 56.7% use. The M5 overflows were
-one gcell column beside the lane 4 memories' halo, full of the training queue's clock nets, which could use only M5
-and M7 for vertical runs; with clock nets allowed on M3 too and the router's negotiation allowed to run to its end (35 extra
-iterations, where the limit had been 30), the same database routes globally with 0 overflow at 53.1% use, and
--34.9 ps of setup and -17.2 ps of hold on global-route estimates after sizing
-([runs/r31_global_route_clock_layers.rst](runs/r31_global_route_clock_layers.rst)). Its route stage, run again to its end at the same flow (probe limit of 14 iterations), ended with 623 violations,
-most in the strip above the lane 3 to 5 columns and over the north memories of lanes 3 to 5
-([runs/r32_route_and_eco.rst](runs/r32_route_and_eco.rst)). The timing ECO on it read -168.2 ps of setup on the
-route's extraction, and its functional repair reached -38.1 ps (one endpoint, the enable of the alias result's
-clock gate), short of its 60 ps margin, with +5.0 ps of hold. Its shift repair's global route then ended with an
-overflow of 4, which stopped the ECO (GRT-0116); since 4c5c52c the ECO's global routes allow congestion and report
-it, and the ECO went on from the functional repair's database. The shift repair then mended hold with 296 buffers,
-and the ECO's route of every net routed globally with 0 overflow and was in its detailed route (1,136 violations after
-iteration 12 of 14) when this was written; its extraction, finish and sign-off had not run, so neither timing after routing nor sign-off of this
-RTL is known. The gap between the
-route's global-route estimates and its extraction is mostly capacitance per um on the long alias nets, where the
-kit's layer rates read M6 and M7 28 to 30% low against this block's extraction; since 9fa3527 the
-flow's estimates take the block's own fitted rates (`flow/layer_rc.tcl`, [runs/r33_layer_rates.rst](runs/r33_layer_rates.rst)),
-which the release build's stages above do not yet use. On placement
-parasitics its alias paths read -2.9 ps (S5), +43.0 ps (S4) and -4.4 ps (S3), against -4.2, +109.7 and +78.3 ps
-before the mends (r30). Everything below that names r29 or an earlier run is of the RTL before 2c5b9bd.
+The RTL of 8457d81 mends four faults of the RTL of 3d2516a, each shown with legal input on both window depths:
+
+- The result merged the increments of lanes that name one register by their S4 targets, so lanes redirected to
+  different registers were counted as one and a count could wrap. Lane pairs are now compared on the registers that
+  they carry after redirection.
+- A redirected lane was kept by the number of lanes redirected through the same entry alone. Its new register can be
+  a squashed destination that still holds counts, so the count wrapped and the register was released under live
+  aliases. A redirected lane now passes the count test on its new register, read through its own S5 lookup.
+- A lane resolved in S4 in the cycle after a refusal, from the refused lane's entry as it was being filled, still took
+  the refused target, which stopped aliasing in a loop of equal values. It now takes the refused lane's own register.
+- A lookup that met a training write to its word reported useful bits 0, so training allocated the record there again
+  and two keys in one table word, trained in turn, never predicted. Such a lookup now reports useful bits 1.
+
+The rules are stated in [REP interface](doc/interface.rst), sections Count check and Tables, and in
+[REP design](doc/plan.rst). The directed cases `redirected_increments`, `reused_destination`,
+`resolved_after_refusal` and `paired_keys` (in the counts, recover, tables and window-depth runs) each fail on the RTL
+of 3d2516a and pass on 8457d81; the bench, both depth runs and the model's unit tests pass. The netlist has 78,179
+cells after synthesis (74,697 at 3d2516a).
+
+The last layout that ran to sign-off is r32, of the RTL of 3d2516a (flow at cdcafd8 with the ECO script of 4c5c52c,
+`make signoff THREADS=14 DROUTE_END_ITER=14`): `SIGNOFF FAIL`, with -77.6 ps of setup at SS (138 endpoints,
+u_alias.s5_valid to u_alias.ali_preg), -1.9 ps of hold at FF, 113 slew misses at SS, 909 router violations after
+iteration 14 and 112 LVS shorts ([runs/r32_route_and_eco.rst](runs/r32_route_and_eco.rst)). Its build folder was
+lost with the machine that held it, so no report excerpt or layout picture of r32 is in the tree, and the figures
+of the table below and of [signoff/pending](signoff/pending) are still those of r29, the last whole sign-off whose
+reports are committed, of the RTL before 2c5b9bd.
 
 The last whole sign-off run is r29's, on the
 timing ECO's database of the flow at commit 3905c3a, built in a fresh checkout from an empty build folder with a
@@ -133,6 +133,8 @@ Closed:
   access of every kind in the first cycle after it) and a run of seven directed conflicting requests, and the
   window depth runs at 32 and 96. Directed cases for a refused lane's entry (its redirection and its correction),
   the emptied entry and the lookup of an entry being written, each seen to fail on the RTL before 2c5b9bd (r30).
+  Directed cases for the increments of redirected lanes, a squashed destination reused under redirected aliases, a
+  lane resolved after a refusal and two keys in one table word, each seen to fail on the RTL of 3d2516a.
   Coverage 100% of lines and branches; the surviving mutants are explained in [r21](runs/r21_verification.rst).
 - CI runs the coverage check with the bench and the mutants.
 - signoff/pending has one row for each failing item of the last whole sign-off (r29), keyed as sign-off names it.
@@ -156,13 +158,11 @@ from the netlist.
 
 Open:
 
-- Layout and sign-off of the RTL of 3d2516a (r30): the global route overflowed (197, mostly M5 vertical, against 0
-  at 53.3% use for 2c5b9bd). With clock nets on M3 to M7 and up to 100 extra iterations of the router (r31) it has 0
-  overflow at 53.1% use (-34.9 ps setup, -17.2 ps hold on its estimates). Its route stage ended at 623 violations
-  after iteration 14 (r32); the ECO's functional repair reached -38.1 ps of setup before its route (r29: +60.2 ps),
-  and the ECO's route, finish and sign-off of that database had not ended (1,136 violations after iteration 12 of the route's 14). The repair sessions'
-  global routes took 49 and 79 minutes of single-threaded negotiation, the second ending with an overflow of 4,
-  and the route step's 33 minutes. The layout figures in the table are r29's, of the RTL before it, and the figures of signoff/pending are r29's too.
+- Layout and sign-off of the RTL of 8457d81: r34 (flow of 8457d81) was started and had not reached its route when
+  this was written. The last layout to reach sign-off, r32 of the RTL of 3d2516a, failed it (see Status); its
+  global route needed clock nets on M3 (r31), its route stage ended at 623 violations after iteration 14, and the
+  ECO's repair reached -38.1 ps before its route and -77.6 ps after it, with 909 violations (r32). The layout figures
+  in the table and those of signoff/pending are r29's, of the RTL before 2c5b9bd.
 - Starting utilization: the RTL changes after freeze fill the frozen outline to 53.2% at the floorplan, over the
   50% at which it was sized; the outline is a locked limit, so the core was not enlarged.
 
