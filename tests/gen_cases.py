@@ -1112,6 +1112,7 @@ def counts_run():
     corrected_entry(run)
     script = Script(run)
     redirected_increments(script)
+    refused_among_kept(script)
     resolved_after_refusal(script)
     return run
 
@@ -1866,6 +1867,7 @@ def depth_run(depth):
     paired_keys(run)
     script = Script(run)
     redirected_increments(script)
+    refused_among_kept(script)
     reused_destination(script)
     resolved_after_refusal(script)
     return run
@@ -2432,6 +2434,49 @@ def redirected_increments(script):
         script.expect(script.releases(register, request), f"register {register} was not released at the end")
     print(f"{script.run.name}: redirected_increments from cycle {start}: registers {first} and {second} counted 3 "
           "and 1")
+
+
+def refused_among_kept(script):
+    """A full result group whose lane 3 is refused while lanes 0 to 2 and 5 are kept, and three lanes of the next
+    group redirected through lane 3's entry. None of the kept lanes of the result names the refused lane's own
+    register, so the third redirected lane counts only the two below it and is kept."""
+    producer = single(0x7C0000, 0x71, 2, elig=False)
+    refused = StaticGroup(0x7C0040, 0x72, [Lane(3 + j, elig=j != 4) for j in range(LANES)])
+    redirected = StaticGroup(0x7C0080, 0x73, [Lane(9 + j) for j in range(3)] + [None] * (LANES - 3))
+    sequence = [producer, refused, redirected]
+    script.restart()
+
+    # lanes 0 to 3 repeat the producer at distance 1, and lane 5 repeats lane 4. the redirected group's lane 0 finds
+    # lane 3 at distance 3, past the two lanes that differ, and its other lanes repeat lane 0
+    value = 0x7C00_0000_0000_0001
+    script.train(sequence, 2, value, {refused: [value] * 4 + [value + 1] * 2})
+    script.packet(script.t, CONTROL, 0x77)
+    script.advance(2)
+
+    # the fourth alias to the producer's register is refused, and its entry hands the next group its own register
+    start = script.t
+    p_group, a_group, b_group = [script.group(start + k, static) for k, static in enumerate(sequence)]
+    target = p_group.pregs[0]
+    own = a_group.pregs[3]
+    script.result(b_group)
+    script.expect([a_group.record(j)[2] for j in (0, 1, 2, 3, 5)] == [1] * 5 and b_group.record(0)[2] == 3,
+                  "the lanes were not predicted at the trained distances")
+    script.expect(a_group.alias == 0b100111 and a_group.finals[:3] == [target] * 3
+                  and a_group.finals[5] == a_group.pregs[4],
+                  f"the result group is aliased {a_group.alias:06b} to {a_group.finals}, not lanes 0 to 2 to register "
+                  f"{target} and lane 5 to register {a_group.pregs[4]}")
+    script.expect(b_group.alias == 0b111 and b_group.finals[:3] == [own] * 3,
+                  f"the redirected lanes are aliased {b_group.alias:03b} to {b_group.finals[:3]}, not all three to "
+                  f"register {own}")
+    script.expect(script.model.count(own) == 3, f"register {own} counts {script.model.count(own)}, not 3")
+
+    for issued in (p_group, a_group, b_group):
+        script.retire(script.t, issued)
+    script.advance(12)
+    for register in (target, own, a_group.pregs[4]):
+        script.expect(script.releases(register, start), f"register {register} was not released at the end")
+    print(f"{script.run.name}: refused_among_kept from cycle {start}: three lanes kept on register {own} of the "
+          "refused lane 3")
 
 
 def reused_destination(script):
