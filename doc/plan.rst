@@ -148,11 +148,11 @@ unreleased while the loop ran.
 
 A redirected lane is checked against the count of its new register like any other alias, because that register can
 be a squashed destination that rename allocated again while decrements of its squashed aliases are still queued. Its
-S5 read of count, held and free takes the decoded number of the result register that it is redirected to in place
-of its S4 target, so the redirection selects after the decoder. Lane pairs are
+S5 read of count, held and free takes the new register in place of its S4 target. Lane pairs are
 compared on the registers that they carry after redirection, both for the count check and for merging the increments
-of one register in the result, and every candidate pair is compared from registers so that the redirection only
-selects between the comparisons.
+of one register in the result. No S4 target and no kept lane of the result can name a redirected lane's new register,
+because rename allocated it to a lane of the result, so only pairs of lanes redirected through one entry are compared
+beside the S4 targets.
 
 Each lane's S2 result (the 7-bit predicted distance and 18 bits of its record) crosses
 the memory block eastwards on M6 to ``rep_alias``.

@@ -104,9 +104,7 @@ module rep_alias
   logic [47:0] correct_preg;
   logic [14:0] s5_same;
   logic [11:0] lookup_count;
-  logic [35:0] lookup_via;
   logic [5:0] target_named [6];
-  logic [5:0] result_named [6];
   logic [5:0] lookup_held;
   logic [5:0] lookup_free;
   logic [5:0] s5_keep;
@@ -430,12 +428,6 @@ module rep_alias
 
   // s5: count check
   // a redirected lane reads the count of its new register, which a squash can leave above 0
-  always_comb begin
-    for (int lane = 0; lane < 6; lane++) begin
-      lookup_via[6*lane +: 6] = s5_via[lane];
-    end
-  end
-
   rep_refcnt u_refcnt (
     .clk               (clk),
     .rst               (rst),
@@ -447,9 +439,7 @@ module rep_alias
     .result_preg       (ali_preg),
     .result_same       (result_same),
     .lookup_valid      ({6{s5_valid}} & s5_aliased),
-    .lookup_preg       (s5_target),
-    .lookup_redirected (redirected),
-    .lookup_via        (lookup_via),
+    .lookup_preg       (s5_effective),
     .lookup_count      (lookup_count),
     .lookup_held       (lookup_held),
     .lookup_free       (lookup_free),
@@ -461,27 +451,25 @@ module rep_alias
     .fl_preg           (fl_preg)
   );
 
-  // registers of the result against each lane's target and against each other
+  // registers of the result against each lane's target
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
       for (int result = 0; result < 6; result++) begin
         target_named[lane][result] = ali_preg[8*result +: 8] == s5_target[8*lane +: 8];
-        result_named[lane][result] = ali_preg[8*result +: 8] == ali_preg[8*lane +: 8];
       end
     end
   end
 
   // lane pairs with one register after redirection, in the order (1,0), (2,0), (2,1), (3,0) and so on
-  // every candidate is compared from registers, so that the redirection only selects. two lanes redirected through
-  // different entries name different registers, because rename allocated those to two lanes of one group.
+  // a redirected lane's new register was allocated to a refused lane of the result, so no s4 target and no kept
+  // lane of the result names it, and two lanes redirected through different entries name different registers
   always_comb begin
     for (int lane = 1; lane < 6; lane++) begin
       for (int lower = 0; lower < lane; lower++) begin
         case ({redirected[lane], redirected[lower]})
           2'b00: s5_same[lane*(lane-1)/2 + lower] = s5_target[8*lane +: 8] == s5_target[8*lower +: 8];
-          2'b01: s5_same[lane*(lane-1)/2 + lower] = |(s5_via[lower] & target_named[lane]);
-          2'b10: s5_same[lane*(lane-1)/2 + lower] = |(s5_via[lane] & target_named[lower]);
-          default: s5_same[lane*(lane-1)/2 + lower] = |(s5_via[lane] & s5_via[lower]);
+          2'b11: s5_same[lane*(lane-1)/2 + lower] = |(s5_via[lane] & s5_via[lower]);
+          default: s5_same[lane*(lane-1)/2 + lower] = 1'b0;
         endcase
       end
     end
@@ -505,9 +493,7 @@ module rep_alias
         named[lower] = s5_aliased[lower] & s5_same[lane*(lane-1)/2 + lower];
       end
       for (int result = 0; result < 6; result++) begin
-        logic redirected_same;
-        redirected_same = |(s5_via[lane] & result_named[result]);
-        named[6 + result] = result_kept[result] & (redirected[lane] ? redirected_same : target_named[lane][result]);
+        named[6 + result] = result_kept[result] & ~redirected[lane] & target_named[lane][result];
         clearing = clearing | (result_cleared[result] & target_named[lane][result]);
       end
 

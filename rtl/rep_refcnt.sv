@@ -10,8 +10,6 @@ module rep_refcnt (
   input  logic [14:0] result_same,
   input  logic [5:0]  lookup_valid,
   input  logic [47:0] lookup_preg,
-  input  logic [5:0]  lookup_redirected,
-  input  logic [35:0] lookup_via,
   output logic [11:0] lookup_count,
   output logic [5:0]  lookup_held,
   output logic [5:0]  lookup_free,
@@ -39,7 +37,6 @@ module rep_refcnt (
   logic [5:0]  clear_valid;
   logic [1:0]  increment_amount [6];
   logic [15:0] increment_upper [6][2];
-  logic [15:0] result_upper [6];
   logic [15:0] result_lower [6];
   logic [15:0] clear_upper [6];
   logic [15:0] lookup_upper [6];
@@ -153,24 +150,9 @@ module rep_refcnt (
         increment_upper[lane][bit_index] = {16{increment_amount[lane][bit_index]}} & decode(result_preg[8*lane+4 +: 4]);
       end
       clear_upper[lane] = {16{clear_valid[lane]}} & decode(result_preg[8*lane+4 +: 4]);
-      result_upper[lane] = decode(result_preg[8*lane+4 +: 4]);
       result_lower[lane] = decode(result_preg[8*lane +: 4]);
-    end
-
-    // a redirected lane reads the count of the result register that it is redirected to. the decoded numbers are
-    // selected, so that the redirection does not lie ahead of the decoder.
-    for (int lane = 0; lane < 6; lane++) begin
-      logic [15:0] via_upper;
-      logic [15:0] via_lower;
-      via_upper = 16'd0;
-      via_lower = 16'd0;
-      for (int result = 0; result < 6; result++) begin
-        via_upper = via_upper | ({16{lookup_via[6*lane + result]}} & result_upper[result]);
-        via_lower = via_lower | ({16{lookup_via[6*lane + result]}} & result_lower[result]);
-      end
-      lookup_upper[lane] = {16{lookup_valid[lane]}} &
-        (lookup_redirected[lane] ? via_upper : decode(lookup_preg[8*lane+4 +: 4]));
-      lookup_lower[lane] = lookup_redirected[lane] ? via_lower : decode(lookup_preg[8*lane +: 4]);
+      lookup_upper[lane] = {16{lookup_valid[lane]}} & decode(lookup_preg[8*lane+4 +: 4]);
+      lookup_lower[lane] = decode(lookup_preg[8*lane +: 4]);
     end
     for (int port = 0; port < 8; port++) begin
       for (int bit_index = 0; bit_index < 2; bit_index++) begin
