@@ -93,6 +93,8 @@ r33  3641212  global route, own rates  -208.4   -2,992   -4.9      0          --
   repair's global route stopped by an overflow of 4 and the ECO resumed with congestion allowed, and its route
 * `r33 <r33_layer_rates.rst>`_ global-route estimates against the extraction of the same route: the kit's layer
   capacitance reads the long alias nets low, and the flow's estimates take the block's own fitted rates
+* `r34 <r34_count_and_table_mends.rst>`_ counts of redirected lanes, reads after a refusal and collided table
+  lookups: mends, their directed cases, and the area and placement of each form of the count read
 
 ``signoff.csv`` holds the sign-off figures of r29's ``--record`` run on the release build (3905c3a). It is written by ``signoff run signoff/rep.toml --record`` and
 is not edited by hand. ``r16_checks.txt``, ``r24_checks.txt`` and ``r26_checks.txt`` are the output of ``make checks`` (and, for r26, of

@@ -1,0 +1,100 @@
+Counts of redirected lanes, reads after a refusal and collided table lookups
+============================================================================
+
+Four faults of the RTL of 3d2516a were shown with legal input, on both window depths. Two let a register be released
+while aliases on it are live, one stops aliasing in a loop of equal values after a refusal, and one costs every
+prediction of two keys that share a table word.
+
+Faults and mends
+----------------
+
+=====================================  ==========================================  ==================================
+fault                                  cause                                       mend
+=====================================  ==========================================  ==================================
+increments of lanes redirected to      the result merged lanes by their S4         lane pairs compared on the
+different registers merged into one    targets (``s5_same``), so one lane          registers that they carry after
+                                       carried 4, which two bits hold as 0         redirection (83a8c44)
+a redirected lane kept on a reused     a redirected lane was kept by the number    the count test on the new
+squashed destination with counts       of lanes redirected through its entry       register, through the lane's own
+left, so its count wrapped             alone                                       S5 lookup (83a8c44, 9938545)
+a lane resolved in S4 in the cycle     ``s4_via`` marked only entries of the       the entry's fill bypass is
+after a refusal took the refused       group in S5, and the fill bypass gave       registered into S4 and corrected
+target, so a loop stayed refused       the S4 target                               from the result (83a8c44)
+two keys in one table 1 word, trained  a collided lookup reported useful bits 0,   a collided lookup reports useful
+in turn, never predicted               so training allocated there again           bits 1 (b73608b)
+=====================================  ==========================================  ==================================
+
+The rules are in *REP interface*, sections Count check and Tables, and in *REP design*. The model follows them, and
+its cases are generated from it.
+
+The first form of the redirected lane's count read (83a8c44, synthesized with b73608b as fad3b10) added six reads of the counts of the result's
+registers, and took synthesis from 74,697 to 81,060 cells; the placed design reached 62.5% of the core at the place
+stage. Selecting the decoded number of the new register ahead of the lane's own lookup (dc8f0c6) cost about as much
+as a decoder, 77,666 cells, and the floorplan read 55.0% of the core, over the 50 +/- 5% target. At placement of
+dc8f0c6 the worst count-check path (-10.3 ps) began at ``ali_valid``, whose fanout put four buffers and an inverter
+(230 ps) ahead of the refusal gates, so 8457d81 registers the result's kept, refused and cleared lanes whole. The
+lookup now takes the lane's register selected before the decoder (9938545), at the same depth, and leaves out the
+comparisons of pairs that cannot be equal: a redirected lane's new register was allocated by rename to a lane of
+the result, so no S4 target and no kept lane of the result names it.
+
+==========  =================  ================  ==============  =======================================
+commit      cells after        floorplan         placed (check)  worst alias path at placement (SS)
+            synthesis          utilization
+==========  =================  ================  ==============  =======================================
+3d2516a     74,697             53.2%             --              S5 -2.9 ps, S4 +43.0 ps (r30)
+fad3b10     81,060             --                56.2%           --
+dc8f0c6     77,666             54.9%             --              ``ali_valid`` to ``ali_preg`` -10.3 ps
+8457d81     78,179             55.0% (fails)     --              ``ali_preg`` to a release register
+                                                                 -19.5 ps, S5 -6.8 ps
+9938545     74,247             53.7%             54.4%           S5 -1.0 ps, result flags -1.6 ps,
+                                                                 release -4.2 ps, S4 +85.2 ps
+==========  =================  ================  ==============  =======================================
+
+The figures of 9938545 are from the placement of r34 below (``5_place.odb``, a scratch report of the worst path to
+each group of registers with the flow's placement estimates); the others are from the place stages that were
+stopped when the RTL changed.
+
+Tests
+-----
+
+Each directed case checks its outcome in the generator itself, apart from the model, and is in the counts,
+recover or tables run and in both window depth runs:
+
+* ``redirected_increments``: four lanes redirected to two refused lanes' registers, three to one and one to the
+  other; the counts must reach 3 and 1, a later alias to the first must be refused, and the second must be released
+  only after its one decrement.
+* ``reused_destination``: a squashed destination with two squashed aliases still counted is given at once to a lane
+  that is refused, and three lanes are redirected to it; at most three aliases may be live on it and it must be
+  released only after the last decrement.
+* ``resolved_after_refusal``: threshold 1, one lane every other cycle, the producer's register held after three
+  aliases; after each refusal the next instance must alias the refused instance's own register, and 18 of 24
+  instances are kept (at least 16 are required).
+* ``paired_keys``: PCs that differ in bit 8 and histories in bit 20, so that both keys share one table 1 word,
+  trained in turn at commit delays 0, 1 and 2; at least 90% of the groups after the first 60 must be predicted
+  (234 of 234 are).
+* ``refused_among_kept``: a result group with four kept lanes and a refused lane 3, and a lane of the next group
+  redirected through lane 3's entry that must be kept on its new register. It was added for a surviving mutant of
+  the comparison of two result registers, which 9938545 then left out.
+
+On the RTL and model of 3d2516a, ``redirected_increments`` fails the bench (counts at cycle 5048, depth 32 at 3324,
+depth 96 at 3331, where a count of 3 must refuse the probe), and the generator's own checks of the other three
+stop on the old model, each with a message that names the fault. The regenerated cases fail on the old RTL in every
+run but reset, release, reuse and distances. With only b73608b, the three count cases fail; with only 83a8c44,
+``paired_keys`` fails.
+
+``signoff run signoff/rep.toml --only lock,design,bench,coverage,mutants`` on 9938545 passed: 16 of 16 bench items,
+617 of 617 lines and 174 of 174 branches, 29 of 30 mutants and 17 of 20 control mutants. The survivors (10, 91,
+109 and 111) are at the sites explained in r21: the memory read gate's reset term, the drain without the sweep
+condition, the count group's clock gate and a bank's S2 clock gate, always open.
+
+Weaknesses
+----------
+
+* The bench replays the model's records into the RTL, so ``paired_keys`` shows the RTL's collided useful bits (the
+  old RTL fails first at cycle 212), while its prediction rate is checked on the model alone.
+* ``resolved_after_refusal`` covers the two-cycle spacing, and sends its commits and decrements after the loop.
+  At three cycles or more the S3 read sees the corrected entry, which ``corrected_entry`` covers.
+* ``paired_keys`` checks commit delays 0 to 2.
+* Aging writes useful bits 0 to a collided entry, whatever its real useful bits, when no longer table is free.
+* The comparisons that 9938545 leaves out rest on the argument above, not on a proof. The model computes the
+  general rule, so the bench would show a case where the argument fails, but only in traffic that reaches it.

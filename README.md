@@ -19,11 +19,11 @@ plan with its fixes is in [REP design review](doc/design_review.rst). Chip integ
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The RTL at 8457d81 has not been laid out to the
+The block is **not signed off**, and release 1.0 has not been made. The RTL at 9938545 has not been laid out to the
 end yet: its layout (r34, the flow of that commit, with the block's own layer rates of r33) was started from an empty
 build folder and had not reached its route when this was written.
 
-The RTL of 8457d81 mends four faults of the RTL of 3d2516a, each shown with legal input on both window depths:
+The RTL of 9938545 mends four faults of the RTL of 3d2516a, each shown with legal input on both window depths:
 
 - The result merged the increments of lanes that name one register by their S4 targets, so lanes redirected to
   different registers were counted as one and a count could wrap. Lane pairs are now compared on the registers that
@@ -39,8 +39,9 @@ The RTL of 8457d81 mends four faults of the RTL of 3d2516a, each shown with lega
 The rules are stated in [REP interface](doc/interface.rst), sections Count check and Tables, and in
 [REP design](doc/plan.rst). The directed cases `redirected_increments`, `reused_destination`,
 `resolved_after_refusal` and `paired_keys` (in the counts, recover, tables and window-depth runs) each fail on the RTL
-of 3d2516a and pass on 8457d81; the bench, both depth runs and the model's unit tests pass. The netlist has 78,179
-cells after synthesis (74,697 at 3d2516a).
+of 3d2516a and pass on 9938545, and the bench, coverage and mutants pass
+([runs/r34_count_and_table_mends.rst](runs/r34_count_and_table_mends.rst)). The netlist has 74,247 cells after
+synthesis (74,697 at 3d2516a).
 
 The last layout that ran to sign-off is r32, of the RTL of 3d2516a (flow at cdcafd8 with the ECO script of 4c5c52c,
 `make signoff THREADS=14 DROUTE_END_ITER=14`): `SIGNOFF FAIL`, with -77.6 ps of setup at SS (138 endpoints,
@@ -96,19 +97,19 @@ report of that run ([runs/r29_signoff.txt](runs/r29_signoff.txt)).
 |---|---|---|---|---|
 | clock | 850 MHz (1.1765 ns), setup and hold slack not negative at every corner | sign-off: -31.5 ps setup (SS, 20 endpoints), -4.6 ps hold (FF, 43 endpoints, both modes) | r29 | 3905c3a |
 | placed setup slack (SS, ideal clock, scan flops, gates, derates) | no worse than -59 ps | -10.7 ps | r18 | 55873e0 |
-| standard cells | 50,000 planned, at most 100,000 | 74,715 after synthesis of 3d2516a (r30); r29: 67,581 after synthesis, 78,903 in the final database (4,391 hold buffers) | r30, r29 (`make checks`, ECO report) | 3d2516a, 3905c3a |
+| standard cells | 50,000 planned, at most 100,000 | 74,247 after synthesis of 9938545 (r34); r29: 67,581 after synthesis, 78,903 in the final database (4,391 hold buffers) | r34, r29 (`make checks`, ECO report) | 9938545, 3905c3a |
 | window depth | nearest 50,000 cells in 32 to 96 | 32 (68,286 cells; 83,916 at 64) | r01, r03 | 46b9535 |
-| groups per 100 cycles | at least 100 | 100 | r30 (bench) | 3d2516a |
-| alias latency | at most 6 cycles | 6 | r30 (bench) | 3d2516a |
-| line and branch coverage | at least 90% | 100% of lines and of branches | r30 (coverage) | 3d2516a |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four survivors are among those explained in r21 | r30 (mutants) | 3d2516a |
+| groups per 100 cycles | at least 100 | 100 | r34 (bench) | 9938545 |
+| alias latency | at most 6 cycles | 6 | r34 (bench) | 9938545 |
+| line and branch coverage | at least 90% | 100% of lines (617) and of branches (174) | r34 (coverage) | 9938545 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four survivors are at the sites explained in r21 | r34 (mutants) | 9938545 |
 | port register offset from mean clock arrival | at most 59 ps at every corner (sign-off's bar 58.8 ps) | 52.8 / 34.8 / 24.5 ps (SS / TT / FF), 0 of 1,610 port registers over | r29 | 3905c3a |
 | clock slew at TT | at most 60 ps | 59.3 ps, 0 of 8,396 pins over | r29 | 3905c3a |
 | IR drop per rail (static, supplies at the 1,104 M7 pin shapes of each rail) | at most 3% (21 mV), about 16 mV of it in the memory block | VDD 2.39% (16.7 mV at x 74.0, y 61.8 um), VSS 2.28% (16.0 mV at x 52.0, y 79.9 um), both among the memory columns | r29 | 3905c3a |
 | power (TT, workload activity) | 27 mW for the memories (1.5 mW each) and about 20 mW of logic | 55.4 mW: memories 27.0, clock 7.2, sequential 7.3, combinational 13.9, leakage 0.15 | r29 | 3905c3a |
 | SLVT share | at most 35% | 2.3% of 78,903 cells | r29 (`make checks`) | 3905c3a |
 | M6 / M7 strap share | at most 20% | 10.9% / 16.4%; no shape on a reserved M7 track, none on M8, M9, V7 or V8 in the GDS | r29 (`make checks`) | 3905c3a |
-| starting utilization | 50% | 50.1% at sizing at RTL freeze; 53.2% of the same core at the floorplan of 3d2516a (r29: 51.0%), see Open | r30 (floorplan report), r29 (`make checks`) | 3d2516a, 3905c3a |
+| starting utilization | 50% | 50.1% at sizing at RTL freeze; 53.7% of the same core at the floorplan of 9938545 (r29: 51.0%), see Open | r34 (floorplan check), r29 (`make checks`) | 9938545, 3905c3a |
 | global route overflow | none | 0 at 47.27% use (the route stage's global route, b2) | r27 | 87645b6 |
 | setup and hold on global-route parasitics | not negative | +0.02 ps setup after sizing, -12.0 ps hold, left to the ECO (b2) | r27 | 87645b6 |
 | detailed route violations | none | 25 after iteration 14 of the ECO's route (probe limit); the route stage on the same placement 131 | r29 | 3905c3a |
@@ -158,12 +159,12 @@ from the netlist.
 
 Open:
 
-- Layout and sign-off of the RTL of 8457d81: r34 (flow of 8457d81) was started and had not reached its route when
+- Layout and sign-off of the RTL of 9938545: r34 (flow of 9938545) was started and had not reached its route when
   this was written. The last layout to reach sign-off, r32 of the RTL of 3d2516a, failed it (see Status); its
   global route needed clock nets on M3 (r31), its route stage ended at 623 violations after iteration 14, and the
   ECO's repair reached -38.1 ps before its route and -77.6 ps after it, with 909 violations (r32). The layout figures
   in the table and those of signoff/pending are r29's, of the RTL before 2c5b9bd.
-- Starting utilization: the RTL changes after freeze fill the frozen outline to 53.2% at the floorplan, over the
+- Starting utilization: the RTL changes after freeze fill the frozen outline to 53.7% at the floorplan, over the
   50% at which it was sized; the outline is a locked limit, so the core was not enlarged.
 
 - Routing (C4): every route since r23 stops in the same spots at the top of the lane 4 and lane 5 columns, among
