@@ -220,9 +220,10 @@ flow through global placement with scan stitching, `signoff run --early` on the 
 threshold-voltage and strap checks, the four-state reset simulation (each check also run on a damaged copy, where it
 must fail) and the window-depth runs at 32 and 96. It runs with an empty `HOME`. From an empty `build/` in a fresh checkout with `THREADS=4` it
 passed all 18 steps in 17 minutes at commit 3dccbc0, again at 353d140, 55873e0, ea4fd07, 0c04fc1, 33ae756, d7dc9db,
-e3f7831, f625771, 9e8c37f, 55d820f, e528873, 5fc70ad, a83c9e9, 2c5b9bd, 86daddb and cdcafd8 (11 minutes at 55d820f,
-14 at e528873, 28 at 5fc70ad, 34 at a83c9e9, 22 at 2c5b9bd, 18 at 86daddb, whose bench step also runs coverage, and
-21 at cdcafd8).
+e3f7831, f625771, 9e8c37f, 55d820f, e528873, 5fc70ad, a83c9e9, 2c5b9bd, 86daddb, cdcafd8 and 9c16a44 (11 minutes at
+55d820f, 14 at e528873, 28 at 5fc70ad, 34 at a83c9e9, 22 at 2c5b9bd, 18 at 86daddb, whose bench step also runs
+coverage, 21 at cdcafd8 and 14 at 9c16a44). Where the system's Python refuses pip, the script takes pytest from
+Debian's package.
 
 The whole flow, from RTL to GDS, and the sign-off:
 
