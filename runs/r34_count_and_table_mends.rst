@@ -98,3 +98,32 @@ Weaknesses
 * Aging writes useful bits 0 to a collided entry, whatever its real useful bits, when no longer table is free.
 * The comparisons that 9938545 leaves out rest on the argument above, not on a proof. The model computes the
   general rule, so the bench would show a case where the argument fails, but only in traffic that reaches it.
+
+Layout of 9938545
+-----------------
+
+``make global_route THREADS=12`` from an empty build folder (flow of 9938545, the block's own layer rates of r33),
+then ``make route THREADS=14 DROUTE_END_ITER=14``. Against r32 (3d2516a, the kit's rates) and the probe of the
+layer rates on 3d2516a (r33), each on its own rates::
+
+   stage                                     r32 (kit's rates)       r33 probe (block's)      r34 (block's)
+   placement, worst setup / tns              -20.28 / -77.5 ps       -30.68 / -158.0 ps       -40.03 / -371.7 ps
+   standard-cell area after placement        10,951.3 um2            11,115.5 um2             11,257.8 um2
+   tree repair (func), setup at the start    -121.4 ps               -142.7 ps                -129.2 ps
+   tree repair (func), legalized             +5.4 / +4.9 ps,         -6.8 / +4.9 ps,          -13.0 / +4.8 ps,
+                                             3,323 hold buffers      3,141 hold buffers       2,148 hold buffers
+   tree repair (shift), hold buffers         3,673 in all            3,494 in all             2,702 in all
+   global route                              0 overflow at the 35th  0 overflow at the 42nd   0 overflow at the 9th
+                                             extra iteration,        extra iteration,         extra iteration,
+                                             53.09%                  53.34%, 1,213,742 um     49.05%, 1,117,478 um
+   global route, before sizing               -88.55 ps               -172.90 ps               -82.81 ps
+   global route, after sizing (setup / hold) -34.94 / -17.19 ps      -208.41 / -4.94 ps       -17.98 / -14.95 ps
+
+The worst paths at placement are the training drain's writes into the table memories at ideal clocks (-40.0 ps),
+which the tree's latencies take up. After the global route's sizing the worst setup path is the count check's read
+into the release of a register (``u_alias.s5_via[4]`` to ``u_alias.u_refcnt.g_group[0].released[4]``, -17.98 ps,
+tns -114.6 ps), and the worst hold path the alias record into ``s5_meta`` (-14.95 ps), which is left to the ECO
+with the slews over the limit (up to 478.5 ps at ``u_clkmux.u_select_inverter/A`` on the estimate). Against the
+probe on 3d2516a the global route needed a fifth of the router's extra iterations and 8% less wire; the RTL's
+smaller count check and the 1,000 fewer hold buffers are the differences between the two inputs, and which of them
+eased the router was not looked into.
