@@ -289,9 +289,9 @@ register instead of T:
 
 A redirected lane is checked by the count test alone, with R, the refused lane's own register, in place of T. R is live,
 since rename allocated it to the refused lane, but its count need not be 0, because rename can allocate a squashed
-destination again while decrements of its squashed aliases are still to come. In both tests a redirected lane counts
-as aliased to R, for the lanes above it in G, for the increments of the result and for the release of R, which is
-not released in that cycle.
+destination again while decrements of its squashed aliases are still to come. A redirected lane counts as aliased to
+R for the lanes above it in G, for the increments of the result and for the release of R, which is not released in
+that cycle.
 
 At the end of S5 the free bit of the final register of each valid, unaliased lane is cleared.
 
@@ -488,11 +488,13 @@ does not take place as described.
        entry of the word, or one that meets a useful-bit write, misses in that table with ``useful_t`` = 1. When its
        record allocates, that table is passed over, and when no longer table is free, aging writes 0 to the useful
        bits of the entry. The write takes place, and a lookup issued in the next cycle sees it.
-     - ``conflicts`` (``write_and_lookup``), ``tables``, ``depth32``, ``depth96``
+     - ``conflicts`` (``write_and_lookup``), ``tables`` (``paired_keys``), ``depth32``, ``depth96``
    * - count check refusal and the resolution in S4 of a lane aliased through the refused lane's entry
-     - The lane in S4 is redirected in S5 to the refused lane's own register, and the refused lane's entry takes that
-       register at the end of the next cycle (see Count check).
-     - ``counts``, ``depth32``, ``depth96``
+     - The lane in S4 is redirected in S5 to the refused lane's own register and checked against its count. A lane
+       in S4 in the next cycle that read the entry while it was filled is aliased to that register. The refused
+       lane's entry takes it at the end of the next cycle (see Count check).
+     - ``counts`` (``redirected_increments``, ``resolved_after_refusal``, ``refused_among_kept``), ``recover``
+       (``reused_destination``), ``depth32``, ``depth96``
    * - sweep write and lookup
      - The lookup misses.
      - ``conflicts`` (``packet_in_traffic``), ``config``
