@@ -127,3 +127,20 @@ with the slews over the limit (up to 478.5 ps at ``u_clkmux.u_select_inverter/A`
 probe on 3d2516a the global route needed a fifth of the router's extra iterations and 8% less wire; the RTL's
 smaller count check and the 1,000 fewer hold buffers are the differences between the two inputs, and which of them
 eased the router was not looked into.
+
+The route stage (``DROUTE_END_ITER=14``) ended with 1,177 violations after iteration 14 and no antenna violation
+(``route.rpt``), 953,361 um of detailed wire and 1,353,016 vias. Its counts after iterations 0 to 14::
+
+   77,041  39,255  35,609  8,472  4,158  3,050  2,336  1,769  1,513  1,382  1,246  1,221  1,193  1,178  1,177
+
+against 81,275 to 623 in r32, whose iterations 12 to 14 still fell by about 80 each; here they fell by 28, 15 and
+1. Half of the violations stand where every route since r23 has stopped, over the north end of the lane 2 to 4
+columns (C4 in the README), and the other half in a new spot of about 16 x 20 um in the logic at x 140 to 156 um,
+y 90 to 110 um, among cells of ``u_alias`` and ``u_alias.u_refcnt`` (``r34_route_heat.png``, from the report of
+iteration 13). Most are end-of-line keep-out and shorts on M2 and M3. Why the new spot formed was not looked into.
+On global-route estimates of the routed database the worst setup path is still the count check's read into a
+register's release (-17.56 ps, tns -108.4 ps) and the worst hold path the alias record into ``s5_meta``
+(-15.19 ps).
+
+The timing ECO (``make eco THREADS=14 DROUTE_END_ITER=14``) began on this database; its extraction, repair,
+route, finish and sign-off had not run when this record was written.
