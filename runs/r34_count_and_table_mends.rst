@@ -134,8 +134,8 @@ The route stage (``DROUTE_END_ITER=14``) ended with 1,177 violations after itera
    77,041  39,255  35,609  8,472  4,158  3,050  2,336  1,769  1,513  1,382  1,246  1,221  1,193  1,178  1,177
 
 against 81,275 to 623 in r32, whose iterations 12 to 14 still fell by about 80 each; here they fell by 28, 15 and
-1. Half of the violations stand where every route since r23 has stopped, over the north end of the lane 2 to 4
-columns (C4 in the README), and the other half in a new spot of about 16 x 20 um in the logic at x 140 to 156 um,
+1. Half of the violations stand over the north end of the memory columns, in the strip where every route since
+r23 has stopped (C4 in the README), and the other half in a new spot of about 16 x 20 um in the logic at x 140 to 156 um,
 y 90 to 110 um, among cells of ``u_alias`` and ``u_alias.u_refcnt`` (``r34_route_heat.png``, from the report of
 iteration 13). Most are end-of-line keep-out and shorts on M2 and M3. Why the new spot formed was not looked into.
 On global-route estimates of the routed database the worst setup path is still the count check's read into a
