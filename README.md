@@ -20,8 +20,10 @@ plan with its fixes is in [REP design review](doc/design_review.rst). Chip integ
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The RTL at 9938545 has not been laid out to the
-end yet: its layout (r34, the flow of that commit, with the block's own layer rates of r33) was started from an empty
-build folder and had not reached its route when this was written.
+end yet. Its layout (r34, with the flow of that commit and the block's own layer rates of r33) was built from an
+empty build folder through the route stage. The global route has 0 overflow at 49.05% use and -17.98 ps of setup
+after sizing. The route stage ended with 1,177 violations after iteration 14. The timing ECO on it had begun and had
+not ended when this was written ([runs/r34_count_and_table_mends.rst](runs/r34_count_and_table_mends.rst)).
 
 The RTL of 9938545 mends four faults of the RTL of 3d2516a, each shown with legal input on both window depths:
 
@@ -154,15 +156,18 @@ RTL freeze is declared at commit 22337b6 with the outline: a core of 211.680 x 1
 select (f19a3a7, sign-off's worst setup path of r16) and the clock root cells (f19a3a7, the review of the clock
 root); the refused lane's entry, the lookup of an entry being written and the emptied entry at confidence 0 (2c5b9bd,
 three faults shown with legal input, r30) and the kill of a window read that it moved (3d2516a, the worst path of
-r30's first global route). The floorplan keeps the frozen outline since 2c5b9bd instead of sizing it
-from the netlist.
+r30's first global route); the counts of redirected lanes, the read of a refused lane's entry in the next cycle and
+the useful bits of a collided lookup (83a8c44 to 9938545, four faults shown with legal input, r34). The floorplan
+keeps the frozen outline since 2c5b9bd instead of sizing it from the netlist.
 
 Open:
 
-- Layout and sign-off of the RTL of 9938545: r34 (flow of 9938545) was started and had not reached its route when
-  this was written. The last layout to reach sign-off, r32 of the RTL of 3d2516a, failed it (see Status); its
-  global route needed clock nets on M3 (r31), its route stage ended at 623 violations after iteration 14, and the
-  ECO's repair reached -38.1 ps before its route and -77.6 ps after it, with 909 violations (r32). The layout figures
+- Layout and sign-off of the RTL of 9938545: r34 (flow of 9938545) was routed to iteration 14, with 1,177
+  violations, half of them in a new spot among the count logic's cells. Its timing ECO, finish and sign-off had not
+  run when this was written. The worst setup path on its estimates, -17.6 ps, is a changed path: the count check's
+  lookup into the release of a register. The last layout to reach sign-off, r32 of the RTL of 3d2516a, failed it
+  (see Status). Its global route needed clock nets on M3 (r31), its route stage ended at 623 violations after
+  iteration 14, and the ECO's repair reached -38.1 ps before its route and -77.6 ps after it, with 909 violations (r32). The layout figures
   in the table and those of signoff/pending are r29's, of the RTL before 2c5b9bd.
 - Starting utilization: the RTL changes after freeze fill the frozen outline to 53.7% at the floorplan, over the
   50% at which it was sized; the outline is a locked limit, so the core was not enlarged.
