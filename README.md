@@ -140,7 +140,8 @@ Closed:
   lane resolved after a refusal and two keys in one table word, each seen to fail on the RTL of 3d2516a.
   Coverage 100% of lines and branches; the surviving mutants are explained in [r21](runs/r21_verification.rst).
 - CI runs the coverage check with the bench and the mutants.
-- signoff/pending has one row for each failing item of the last whole sign-off (r29), keyed as sign-off names it.
+- signoff/pending has one row for each failing item of r29, the last whole sign-off whose report is in the tree, keyed
+  as sign-off names it.
 - Constraints for `func` and `shift` ([constraints](constraints/)).
 - Seven-layer set-up, floorplan, power grid, scan replacement and stitching, placement, clock tree with its repair
   in both modes, global route, detailed route, timing ECO and finish as make stages, each with its database.
