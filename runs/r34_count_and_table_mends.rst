@@ -142,5 +142,12 @@ On global-route estimates of the routed database the worst setup path is still t
 register's release (-17.56 ps, tns -108.4 ps) and the worst hold path the alias record into ``s5_meta``
 (-15.19 ps).
 
-The timing ECO (``make eco THREADS=14 DROUTE_END_ITER=14``) began on this database; its extraction, repair,
-route, finish and sign-off had not run when this record was written.
+The timing ECO (``make eco THREADS=14 DROUTE_END_ITER=14``) began on this database. Its extraction of the route
+reads (``eco.rpt``)::
+
+   func before: setup -68.7 ps, hold -27.9 ps, setup tns -3065.4 ps, hold buffers 2702
+
+so the estimates of the same wires read 51 ps better than the extraction, against 133 ps in r32, where the kit's
+rates gave -34.8 ps on the estimates and -168.2 ps on the extraction. The ECO put useful skew at eight clock gates
+(the S4 gate and seven count groups among them) and was in its functional repair when this record was written; its
+route, finish and sign-off had not run.
