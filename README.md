@@ -188,8 +188,8 @@ Open:
   setup 133 ps better than the extraction of the same route (r32), mostly from the kit's layer capacitance on M2,
   M4, M6 and M7 against this block's extraction; with the block's own rates (r33) the global route of r31 reads
   -114.7 ps instead of -34.9 ps. r34, the first route of a flow with those rates, reads 51 ps worse on its
-  extraction than on its estimates. With useful skew at the clock
-  gates (5fc70ad) and the hold repair's setup margin (166cce9), it reached +60.2 ps of setup and +5.0 ps of hold
+  extraction than on its estimates. With useful skew at the clock gates (5fc70ad) and the hold repair's setup margin
+  (166cce9), r29's ECO reached +60.2 ps of setup and +5.0 ps of hold
   before its route and -31.5 ps and -4.6 ps after it (r29; r27: +11.5 ps before, -58.5 ps after). Touch-up rounds
   that repair on the extraction and reroute only what they change took the router from 161 violations to 48 and
   then 3, but lengthened other nets of the alias select cone through the congested spots, and setup fell to -210.6,
