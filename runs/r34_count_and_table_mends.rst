@@ -149,5 +149,10 @@ reads (``eco.rpt``)::
 
 so the estimates of the same wires read 51 ps better than the extraction, against 133 ps in r32, where the kit's
 rates gave -34.8 ps on the estimates and -168.2 ps on the extraction. The ECO put useful skew at eight clock gates
-(the S4 gate and seven count groups among them) and was in its functional repair when this record was written; its
-route, finish and sign-off had not run.
+(the S4 gate and seven count groups among them), and its repair's global route has no overflow::
+
+   func at the start of the repair: setup -45.2 ps, hold -15.3 ps, setup tns -1621.9 ps, hold buffers 2702
+
+Its electrical repair then left -34.7 ps at 1,262 endpoints, the worst into ``u_alias.result_kept[0]``, one of the
+result registers that 8457d81 added, and the setup repair was running when this record was written. The ECO's
+shift repair, route, extraction, finish and sign-off had not run.

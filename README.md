@@ -24,7 +24,8 @@ end yet. Its layout (r34, with the flow of that commit and the block's own layer
 empty build folder through the route stage. The global route has 0 overflow at 49.05% use and -17.98 ps of setup
 after sizing. The route stage ended with 1,177 violations after iteration 14, and its extraction reads -68.7 ps of
 setup and -27.9 ps of hold, 51 ps worse than the estimates of the same wires (r32: 133 ps). The timing ECO on it
-was in its functional repair when this was written ([runs/r34_count_and_table_mends.rst](runs/r34_count_and_table_mends.rst)).
+started its functional repair at -45.2 ps of setup and -15.3 ps of hold after useful skew, and was repairing when
+this was written ([runs/r34_count_and_table_mends.rst](runs/r34_count_and_table_mends.rst)).
 
 The RTL of 9938545 mends four faults of the RTL of 3d2516a, each shown with legal input on both window depths:
 
